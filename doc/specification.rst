@@ -1,0 +1,544 @@
+=========================
+Alkaid-CDR specification
+=========================
+
+Alkaid-CDR is an eight-lane PAM4 receive DSP with interpolating timing
+recovery. Each lane takes words of eight 6-bit samples from a free-running ADC
+at 1.0625 GHz (8.5 GSa/s), recovers the symbol timing digitally, equalizes,
+slices and emits 7 or 8 Gray-coded symbols per cycle. A packer per lane sends
+16-bit words with a valid bit to the PCS. The block is built in ASAP7 as two
+levels: the lane tile ``cdr_lane``, hardened once and placed eight times, and
+the top ``alkaid_cdr``, which holds the ADC input registers, the packers, eight
+256 x 64 capture SRAMs and the configuration ring nodes.
+
+The reference model in ``model/`` implements this document bit for bit and
+cycle for cycle. Where the two disagree, both are wrong until one is fixed.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``clk``
+     - Core clock, 1.0625 GHz (941 ps). One word per lane per cycle.
+   * - ``ring_clk``
+     - Configuration ring clock, 100 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer in each level.
+   * - ``ring_rst_n``
+     - Ring reset, active low. Asserted asynchronously, released through a
+       two-stage synchronizer in each level.
+   * - ``scan_en``, ``test_mode``
+     - Scan shift enable and test mode. Both are 0 in functional operation.
+
+The timing modes are ``func`` and ``shift``. In ``shift`` both clock ports run
+at 100 MHz and ``scan_en`` and ``test_mode`` are held at 1. Each level has four
+scan chains: chains 0 to 2 hold ``clk`` registers and chain 3 holds
+``ring_clk`` registers. In ``test_mode`` the reset synchronizers pass their
+reset input straight through.
+
+Number formats
+==============
+
+All arithmetic is two's complement. A right shift ``>>>`` is arithmetic and
+rounds toward minus infinity. ``sat(x, n)`` limits ``x`` to the range of an
+``n``-bit signed number. ``round(x, s)`` is ``(x + 2**(s-1)) >>> s``, which
+rounds half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+   * - ADC sample ``x``
+     - 6-bit signed
+     - one ADC step
+   * - Slot fraction ``m``
+     - 7-bit unsigned
+     - 1/128 sample
+   * - Interpolator output ``y``
+     - 8-bit signed
+     - 1/4 ADC step
+   * - FFE tap
+     - 6-bit signed
+     - 1/16 (16 is unity gain)
+   * - FFE output ``z``
+     - 9-bit signed
+     - 1/4 ADC step
+   * - DFE tap ``h1``
+     - 6-bit signed
+     - one ``z`` LSB per unit of PAM4 level
+   * - Slicer threshold ``T``
+     - 8-bit unsigned
+     - one ``z`` LSB
+   * - Detector sum ``e``
+     - 16-bit signed
+     - ``z`` LSB times PAM4 level
+   * - Word phase ``p``
+     - 22-bit signed, 20 fraction bits
+     - 2\ :sup:`-20` sample
+   * - Integrator ``freq``
+     - 20-bit signed, 28 fraction bits
+     - 2\ :sup:`-28` sample per symbol
+
+Samples within a word are numbered 0 to 7, sample 0 being the earliest. On a
+48-bit bus, sample ``k`` occupies bits ``[6k+5:6k]``. Symbols use the PAM4 level
+index ``L`` (0 to 3, lowest level first), the level ``a = 2L - 3`` (-3, -1,
++1, +3) and the Gray code ``G`` (L = 0, 1, 2, 3 gives G = 00, 01, 11, 10).
+
+Lane datapath
+=============
+
+Word validity
+-------------
+
+The lane is active when its core-domain configuration has been loaded at
+least once since the last core reset (see `Configuration transfer`_) and the
+shadow copy of ``CTRL.LOOP_EN`` is 1. Every word captured by the tile input
+register carries a valid bit equal to the lane's active state in that cycle,
+and the bit travels with the word through the pipeline. An invalid word has a
+count of 0 and all symbols 0 at the tile output.
+
+Any value that a valid word would take from a neighbouring invalid word reads
+as 0: the previous word's samples 6 and 7, the next word's samples 0 and 1,
+the previous word's interpolated symbols, the next word's first interpolated
+symbol and the previous decision. A detector term that pairs a symbol with an
+invalid word's symbol is left out. A run of valid words is therefore a
+function of its own samples, the configuration and the loop state only.
+
+Phase accumulator
+-----------------
+
+The loop state is the word phase ``p``, the integrator ``freq`` and the held
+flag ``held``. The per-symbol frequency in phase units is ``f = freq >>> 8``
+(signed, 2\ :sup:`-20` sample per symbol). The integrator is limited to
+
+* ``FREQ_MIN = -512 * 2**8`` (about -488 ppm) and
+* ``FREQ_MAX = 1536 * 2**8 - 1`` (about +1,465 ppm),
+
+so ``f`` lies in [-512, 1535].
+
+For the word in stage 2, slot ``j`` (0 to 7) samples at
+
+* ``p_j = max(p + j * f, -2**20)``,
+* base offset ``o_j = p_j >>> 20``, which is -1, 0 or +1,
+* fraction ``m_j = (p_j >>> 13) & 127``.
+
+Slot ``j`` interpolates between samples ``j + o_j`` and ``j + o_j + 1`` of the
+word. The word drops a symbol when ``d = (p_7 >= 2**20)``. Its count is then 7
+and slot 7 is invalid; otherwise the count is 8. Because ``p_j`` rises with
+``j`` for ``f >= 0``, the slots from the first one with ``p_j >= 2**20`` to slot
+6 take their base sample one later, and every later unit sees symbols 0 to
+count-1 in order.
+
+Loop update
+-----------
+
+The loop registers ``p``, ``freq`` and ``held`` are updated at the clock edge
+that ends stage 15 of the detector's word and stage 2 of the word whose slot
+phases are being computed. Let ``v2`` be the valid bit of the word in stage
+2 and ``ve`` that of the detector's word (the word in stage 14, whose sum
+``e`` is registered). With ``KP`` and ``KI`` the 4-bit gain fields of
+``CTRL``:
+
+* ``prop = min(max((e << KP) >>> 4, -(2**18 - 1)), 2**18 - 1)``, less than a
+  quarter sample,
+* ``inc = (e << KI) >>> 8``,
+* ``prop_v = ve ? prop : 0``.
+
+When the lane is not active: ``p = 0``, ``freq = FREQ_PRESET << 8`` (limited
+to the integrator range) and ``held = 0``.
+
+When the lane is active:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+   * - ``p``
+     - if ``v2 = 0``: ``p``; else if ``d``: ``p + 7f + prop_v - 2**20``; else
+       ``max(p + 8f + prop_v, -2**20)``
+   * - ``held``
+     - if ``v2 = 0``: ``held``; else ``1`` when the ``max`` above chose
+       ``-2**20`` (and ``d = 0``), else ``0``
+   * - ``freq``
+     - if ``ve = 0``: ``freq``; else if ``held = 1`` and ``inc < 0``:
+       ``freq``; else ``min(max(freq + inc, FREQ_MIN), FREQ_MAX)``
+
+The step per word (``8f + prop``) is below 0.262 sample in magnitude, so a
+word never wraps twice. The phase stays in [-1, 1.27) samples: without a drop
+it can pass +1 by at most ``f + prop``, and the next word then drops.
+
+Holding the phase at -1 freezes only the integrator's decreases. An
+integrator that has walked to ``FREQ_MIN`` while the input was dead can
+therefore rise again as soon as the detector sees a signal, so the lane
+relocks without a reset.
+
+Interpolator
+------------
+
+Each slot uses the four samples ``x_-1, x_0, x_1, x_2`` at ``j + o_j - 1`` to
+``j + o_j + 2``, taken from the window of samples -2 to +9 (the previous word's
+samples 6 and 7, the word, and the next word's samples 0 and 1). The slot's
+output is the cubic Lagrange interpolant through these four points at
+``mu = m_j / 128``, evaluated in Farrow form with 6 fraction bits:
+
+* ``D = round_div6((x_2 - x_-1) * 64)``, where ``round_div6(n)`` is
+  ``floor(n / 6 + 1/2)``,
+* ``c3 = D + ((x_0 - x_1) << 5)``,
+* ``c2 = ((x_-1 + x_1) << 5) - (x_0 << 6)``,
+* ``c1 = (x_1 << 6) - ((x_0 + x_-1) << 5) - D``,
+* ``c0 = x_0``,
+* ``v2 = c2 + ((c3 * m) >>> 7)``,
+* ``v1 = c1 + ((v2 * m) >>> 7)``,
+* ``v0 = (c0 << 6) + ((v1 * m) >>> 7)``,
+* ``y = sat(round(v0, 4), 8)``.
+
+The output of an invalid slot (slot 7 of a dropping word) is not defined and
+is used nowhere.
+
+FFE
+---
+
+The FFE has ``FFE_TAPS`` taps (2 to 4): tap 0 is the pre-cursor, tap 1 the main
+cursor, taps 2 and 3 post-cursors. Over the stream of valid symbols ``y``
+(compacted, in order across words),
+
+``z_k = sat(round(t0 * y_(k+1) + t1 * y_k + t2 * y_(k-1) + t3 * y_(k-2), 4), 9)``
+
+with the taps beyond ``FFE_TAPS`` taken as 0. ``y_(k+1)`` of a word's last
+symbol is the next word's symbol 0, and ``y_(k-1)``, ``y_(k-2)`` of its first
+symbols are the previous word's last symbols.
+
+Slicer and DFE
+--------------
+
+With the previous decision's level ``a_(k-1)``,
+
+``u_k = z_k - h1 * a_(k-1)``
+
+and the decision is ``L = 0`` if ``u < -T``, ``1`` if ``-T <= u < 0``, ``2`` if
+``0 <= u < T`` and ``3`` if ``u >= T``. The previous decision of a word's
+symbol 0 is the last valid decision of the previous word, or ``L = 0`` if that
+word is invalid.
+
+In hardware each symbol gets four candidate decisions, one for each possible
+previous decision. The candidate tables of the word are composed in a
+log-depth prefix one stage ahead of the decision register, so the decision
+loop is the previous word's last decision selecting one entry of each
+composed table.
+
+Timing detector
+---------------
+
+The decision-directed Mueller-Muller detector sums over the valid symbols of
+the word:
+
+``e = sum over k of (z_k * a_(k-1) - z_(k-1) * a_k)``
+
+where ``k = 0`` pairs with the previous word's last valid symbol and is left
+out when the previous word is invalid. A negative ``e`` means late sampling,
+and the loop moves the phase earlier.
+
+Pipeline and latency
+--------------------
+
+Stage ``n`` is the clock edge at which the named register captures data of a
+word, counted from the top's ADC input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Unit
+   * - 0
+     - ADC input register (top)
+     - ``adc_input``
+   * - 1
+     - tile input register with valid bit
+     - ``lane_input``
+   * - 2
+     - word history, slot fractions and offsets, count; loop phase update
+       for this word
+     - ``lane_input``, ``phase_accumulator``
+   * - 3
+     - window selected, Farrow coefficients
+     - ``interpolator``
+   * - 4
+     - ``v2``
+     - ``interpolator``
+   * - 5
+     - ``v1``
+     - ``interpolator``
+   * - 6
+     - ``v1 * m`` and ``c0`` in carry-save form
+     - ``interpolator``
+   * - 7
+     - ``y``, rounded and saturated
+     - ``interpolator``
+   * - 8
+     - symbols held while the next word's symbol 0 arrives
+     - ``ffe``
+   * - 9
+     - FFE products in carry-save form
+     - ``ffe``
+   * - 10
+     - ``z``, rounded and saturated
+     - ``ffe``
+   * - 11
+     - candidate decisions
+     - ``dfe_slicer``
+   * - 12
+     - composed tables
+     - ``dfe_slicer``
+   * - 13
+     - decisions (decision loop register)
+     - ``dfe_slicer``
+   * - 14
+     - detector sum ``e``; tile output ``sym_data``, ``sym_count``
+     - ``timing_detector``, ``cdr_lane``
+   * - 15
+     - ``p``, ``freq`` (integrator and phase loop registers)
+     - ``loop_filter``, ``phase_accumulator``
+
+A word's phase update comes 15 cycles after its ADC input register, within the
+bound of 16. At the tile ports, a word captured from ``adc_data`` at a rising
+edge appears on ``sym_data`` and ``sym_count`` after the 13th edge that follows.
+At the top, a word captured from ``adc_data`` appears in the packer's state
+after the 15th edge that follows.
+
+Tile output
+-----------
+
+``sym_count`` is 0, 7 or 8. Symbol ``k`` of the word is the Gray code on
+``sym_data[2k+1:2k]`` for ``k < sym_count``; the other bits are 0.
+
+Configuration ring
+==================
+
+Frames
+------
+
+The ring is a chain of nodes on ``ring_clk``. Each node registers the frame
+once, so a frame takes one ring cycle per node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - the frame is present
+   * - ``write``
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``taken``
+     - 1
+     - an earlier node has acted on the frame
+   * - ``hops``
+     - 6
+     - nodes still to pass before the addressed one
+   * - ``addr``
+     - 4
+     - register address in the node
+   * - ``data``
+     - 16
+     - write data, or read data on the way out
+
+A node that receives a valid frame with ``taken = 0`` and ``hops = 0`` is
+addressed. It performs the write, or replaces ``data`` with the register's
+value for a read, and sets ``taken``. A valid frame with ``taken = 0`` and
+``hops > 0`` leaves with ``hops - 1``. A taken frame and an invalid frame pass
+unchanged. A read of an unmapped address returns 0 and a write to it is
+ignored; the frame is marked taken in both cases. While a node's ring domain
+is in reset its output frame is invalid and input frames are discarded. The
+first frame that a node accepts after ``ring_rst_n`` rises is the one present
+at the third rising edge of ``ring_clk`` after the rise.
+
+The top chains its nodes as follows, so the node at hop count ``2k`` is lane
+``k``'s capture node and the node at ``2k+1`` is tile ``k``:
+
+``ring_in -> lane 0 node -> tile 0 -> lane 1 node -> tile 1 -> ... -> tile 7 -> ring_out``
+
+A frame that addresses none of the 16 nodes leaves with ``hops`` reduced by 16
+and ``taken = 0``, ready for a second macro chained behind this one.
+
+Tile registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0
+     - ``CTRL``
+     - [0] ``LOOP_EN``, [7:4] ``KP``, [11:8] ``KI``
+     - 0
+     - loop enable and gain shifts
+   * - 1
+     - ``FFE0``
+     - [5:0]
+     - 0
+     - pre-cursor tap
+   * - 2
+     - ``FFE1``
+     - [5:0]
+     - 16
+     - main tap
+   * - 3
+     - ``FFE2``
+     - [5:0]
+     - 0
+     - first post-cursor tap
+   * - 4
+     - ``FFE3``
+     - [5:0]
+     - 0
+     - second post-cursor tap (unused when ``FFE_TAPS`` < 4)
+   * - 5
+     - ``DFE``
+     - [5:0]
+     - 0
+     - DFE tap ``h1``
+   * - 6
+     - ``THRESH``
+     - [7:0]
+     - 64
+     - slicer threshold ``T``
+   * - 7
+     - ``FREQ``
+     - [11:0]
+     - 0
+     - integrator preset ``FREQ_PRESET``, signed, 2\ :sup:`-20` sample per symbol
+   * - 8
+     - ``STATUS``
+     - [0] ``CORE_RESET``, [1] ``COPY_BUSY``
+     - read only
+     - core domain in reset; a configuration transfer is owed or in progress
+
+Unused bits of a register read as 0 and ignore writes.
+
+Configuration transfer
+----------------------
+
+Registers 0 to 7 live in the ring domain. The datapath uses shadow copies in
+the core domain, loaded by a four-phase request and acknowledge handshake
+through a transfer register that is loaded in the ring domain at the start of
+each transfer and held until the acknowledge returns. The transfer register
+has no reset. A transfer is owed after every write to registers 0 to 7, after
+the ring reset ends, and whenever the core reports that it has not been loaded
+since its last reset. An owed transfer starts when the previous one has
+finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ring write while a transfer is in progress
+     - the register takes the value at once and reads it back; the core gets
+       it with the next transfer, which starts when the current one ends
+   * - ring write during a core reset
+     - the register takes the value; the core gets it with the transfer that
+       follows the end of the core reset
+   * - ring reset during a transfer
+     - the transfer register keeps its value, so the core loads a complete
+       old or new configuration or none; the core loads nothing while it sees
+       the ring domain in reset
+   * - core reset
+     - shadows return to their reset values and the lane is inactive until the
+       first transfer after the reset has been loaded, so readback always equals
+       the value in use once ``COPY_BUSY`` is 0
+   * - frames during a ring reset
+     - discarded
+
+Capture registers (top, one node per lane)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Function
+   * - 0
+     - ``CAP_CTRL``
+     - [0] ``ARM`` (write only), [1] ``SOURCE``
+     - a write with ``ARM = 1`` starts a capture of 256 consecutive words:
+       raw ADC words (``SOURCE = 0``) or decision words (``SOURCE = 1``)
+   * - 1
+     - ``CAP_ADDR``
+     - [7:0]
+     - a write requests a read of that SRAM address
+   * - 2
+     - ``CAP_STATUS``
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``READY``, [3] ``REFUSED``,
+       [4] ``CORE_RESET``, [5] ``PENDING``, [6] ``OVERRUN``
+     - capture running; a capture has completed since the last arm; the read
+       result is in ``CAP_DATA``; the last command was refused; core in reset;
+       a command is in flight; a command was dropped (a write to ``CAP_STATUS``
+       clears it)
+   * - 4 to 7
+     - ``CAP_DATA0`` to ``CAP_DATA3``
+     - [15:0]
+     - bits [15:0] to [63:48] of the last word read
+
+A raw word is stored as ``{16'h0000, adc_word[47:0]}`` and a decision word as
+``{44'h0, sym_count[3:0], sym_data[15:0]}``, address 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - command while another is pending
+     - dropped, and ``OVERRUN`` is set
+   * - command while ``CORE_RESET`` is 1, or core reset while a command is
+       pending
+     - refused: ``REFUSED`` is set, ``PENDING`` falls and, for a read,
+       ``READY`` stays 0
+   * - read during a capture
+     - served after the capture's last write; ``PENDING`` stays 1 until then
+   * - arm during a capture
+     - the capture restarts at address 0 with the new source
+   * - core reset during a capture
+     - the capture stops; ``BUSY`` and ``DONE`` are 0; the SRAM keeps what was
+       written
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 ``ring_clk`` periods (at least 40 ns)
+     - clears the core domain of both levels: valid bits, loop state, shadows,
+       packers, capture control. Ring registers keep their values. The ring
+       side sees ``CORE_RESET`` and refuses capture commands.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods and 4 ``clk`` periods
+     - clears the ring registers of both levels to their reset values and
+       discards frames. Core shadows keep their values; a transfer follows the
+       end of the reset.
+
+The minimum lengths let the other domain's two-stage synchronizer see each
+reset before it ends, so every handshake across the domains is cleared in a
+known way.
