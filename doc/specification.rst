@@ -498,7 +498,47 @@ Capture registers (top, one node per lane)
      - bits [15:0] to [63:48] of the last word read
 
 A raw word is stored as ``{16'h0000, adc_word[47:0]}`` and a decision word as
-``{44'h0, sym_count[3:0], sym_data[15:0]}``, address 0 first.
+``{44'h0, sym_count[3:0], sym_data[15:0]}``, address 0 first. Raw words are
+taken from the ADC input register (stage 0) and decision words from the tile
+output registered once more in the capture control (stage 15).
+
+A command is a write to ``CAP_CTRL`` with ``ARM = 1``, or any write to
+``CAP_ADDR``. A write to ``CAP_CTRL`` with ``ARM = 0`` only sets ``SOURCE``.
+``SOURCE`` and ``CAP_ADDR`` take every written value, even when the command is
+dropped or refused; the command itself travels in a transfer register that is
+loaded only when the command is accepted. ``CAP_DATA0`` to ``CAP_DATA3`` read
+0 while ``READY`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Set by
+     - Cleared by
+   * - ``BUSY``
+     - an accepted arm, as seen through a synchronizer
+     - the capture's last write, a core reset
+   * - ``DONE``
+     - the capture's last write
+     - an accepted arm, a core reset
+   * - ``READY``
+     - the end of an accepted read, in the ring cycle in which ``PENDING``
+       falls
+     - an accepted or refused read, a ring reset
+   * - ``REFUSED``
+     - a refused command
+     - the next accepted command, a ring reset
+   * - ``PENDING``
+     - an accepted command
+     - the end of its handshake, a refusal, a ring reset
+   * - ``OVERRUN``
+     - a command dropped because one was pending
+     - a write to ``CAP_STATUS``, a ring reset
+
+``BUSY`` and ``DONE`` pass through separate synchronizers, so for one ring
+cycle around the start or end of a capture a status read can show both 0 or
+both 1. After an arm, ``BUSY`` or ``DONE`` is already 1 when ``PENDING``
+falls.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +558,16 @@ A raw word is stored as ``{16'h0000, adc_word[47:0]}`` and a decision word as
    * - core reset during a capture
      - the capture stops; ``BUSY`` and ``DONE`` are 0; the SRAM keeps what was
        written
+   * - command and ``CORE_RESET`` seen in the same ring cycle while another
+       command is pending
+     - the new command is dropped (``OVERRUN``) and the pending one is refused
+   * - ring reset while a command is pending
+     - the ring side forgets the command; the core cancels a command that it
+       has not executed yet (a read waiting behind a capture is not served);
+       an arm already executed keeps capturing
+   * - request still high when a core reset ends
+     - the core ignores it until it has seen the request low, so a command that
+       the ring side refused during the reset is never executed
 
 Resets
 ======

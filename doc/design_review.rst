@@ -1,0 +1,143 @@
+===================
+Design review table
+===================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan. Each row gives the failing case, its severity, the fix (or
+the reason for none) and the bench run or flow run that covers it. Bench runs
+are named ``level:test``. A run marked *not run yet* is planned and has not
+been run on the current design.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A phase held at a sample boundary on a backward step breaks tracking at
+       0 ppm with 0.5 UIpp sinusoidal jitter at 1 MHz.
+     - serious
+     - The word phase runs over [-1, 1) with base offsets -1, 0 and +1, drops
+       only at +1 and holds only at -1. The window spans samples -2 to +9.
+     - ``cdr_lane:jitter0``
+   * - 2
+     - Readback differs from the core shadows after a reset of one domain
+       alone.
+     - serious
+     - A transfer is owed after every write, after the ring reset and while
+       the core is not loaded. Loads are blocked while the ring domain is in
+       reset, and the lane is idle until the first transfer after a core reset.
+     - ``cdr_lane:core_reset``, ``cdr_lane:ring_reset``,
+       ``alkaid_cdr:resets``
+   * - 3
+     - The first tile outline left no room for scan, tree and repair growth
+       (64 to 73% routed).
+     - serious
+     - The core is sized for about 4,200 um2 of routed cells and derived
+       again from the placed tile.
+     - utilization measured by ``scripts/check_floorplan.tcl`` on the placed
+       tile, in CI
+   * - 4
+     - The FFE stage and the last Horner step take about 880 ps of LVT cells
+       at SS before wires, and SLVT would exceed the 28% cap.
+     - serious
+     - Both are split into a carry-save stage and a resolve stage. The slot
+       phases are computed beside the history register.
+     - placed timing of the tile at SS, and its SLVT share
+   * - 5
+     - A decrementing hop count returns to its start after 16 nodes, so a
+       second chained macro acts on the same frame.
+     - minor
+     - The addressed node marks the frame taken, and later nodes pass it
+       unchanged.
+     - ``cdr_lane:ring``, ``alkaid_cdr:ring``
+   * - 6
+     - A top grid starting at M6 cannot reach the SRAMs' M4 supply straps, and
+       the strip cells had no rails.
+     - minor
+     - Vertical M5 straps over every SRAM joined to M6, and M1, M2 and M5 in
+       the strips and channels.
+     - sign-off grid and ir checks at the top (not run yet)
+   * - 7
+     - A lane at +1,000 ppm delivers 7.992 symbols per cycle, so a limit of 8
+       fails a correct design.
+     - minor
+     - The workload checks that every symbol sent is delivered, against
+       limits of 7.99 symbols per lane per cycle and 135.8 Gb/s.
+     - ``cdr_lane:workload``, ``alkaid_cdr:workload``
+   * - 8
+     - A pre-cursor tap on slot 7 needs the next word's first symbol one cycle
+       later.
+     - minor
+     - Stage 8 holds the word until the next word's symbol 0 is present.
+     - ``cdr_lane:precursor``
+   * - 9
+     - The tile output had no "no symbols" state, so a packer could forward
+       stale or unknown words while the levels leave reset in different cycles.
+     - minor
+     - A valid bit travels from the tile input register. The count is 0 until
+       valid, the loop updates only on valid words, and the packer accepts
+       0, 7 or 8.
+     - ``alkaid_cdr:resets``; the four-state run of the top (not run yet)
+   * - 10
+     - With free gain shifts the proportional step can exceed one sample per
+       word during acquisition.
+     - minor
+     - The proportional term is limited to less than a quarter sample and the
+       integrator to [-488, +1,465] ppm, so the step stays below 0.262 sample.
+     - ``cdr_lane:gains_max``
+   * - 11
+     - ``ring_clk`` entering on the west edge needs about 780 um of tree, 540
+       to 570 ps of insertion against 595 ps.
+     - minor
+     - ``ring_clk`` enters on the south edge beside ``clk``.
+     - clock insertion measured through the hierarchy after the clock tree
+       (not run yet)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - An integrator walked to -2,000 ppm by noise on a dead input holds the
+       phase at -1 and freezes the integrator for good, so the lane never
+       relocks.
+     - serious
+     - The integrator is limited to [-488, +1,465] ppm, and a held phase
+       freezes only the integrator's decreases.
+     - ``cdr_lane:relock`` (preset at the minimum, dead input, then signal)
+   * - 13
+     - Port registers balanced to 550 ps of insertion cannot meet the 424 ps
+       PCS output delay, and the ADC inputs would need 558 ps of hold delay.
+     - none
+     - The case takes the port delays from the clock pin. The specification
+       counts them from the mean clock arrival at the macro's registers, and
+       the integration notes give the insertion delay that the SoC's tree
+       balances against, so registers clocked near the mean have the whole
+       budget. No change.
+     - port timing with a built tree at SS and FF (not run yet)
+   * - 14
+     - An asynchronous ring reset just before a shadow load can leave a
+       shadow with a mixture of written and cleared bits.
+     - serious
+     - The transfer register has no reset and changes only at the start of a
+       transfer, every other ring register is cleared synchronously, and the
+       core loads only while it does not see the ring domain in reset. The
+       core therefore loads a complete old or new value.
+     - ``alkaid_cdr:resets`` (ring reset swept over each cycle of a transfer)
