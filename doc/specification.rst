@@ -589,6 +589,14 @@ Resets
        discards frames. Core shadows keep their values; a transfer follows the
        end of the reset.
 
+Each reset input may fall at any time. Its synchronizer's output falls at
+once, and every other register of the domain is cleared synchronously, at the
+first rising edge of its clock after the fall. Registers therefore keep their
+values, and outputs their last state, until that edge, and no transfer is
+accepted at it or later while the reset lasts. The synchronous clear keeps
+every functional register scan-replaceable, because the kit's scan flip-flop
+has no asynchronous reset. The clocks run during a reset.
+
 The minimum lengths let the other domain's two-stage synchronizer see each
 reset before it ends, so every handshake across the domains is cleared in a
 known way.
