@@ -1,0 +1,47 @@
+# Alkaid-CDR: simulation, implementation flow, views and sign-off
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIM_DIR := build/sim
+PERIOD_NS := 0.941
+
+TILE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cdr_lane.json'))['files']))")
+TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+TILE_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('designs/cdr_lane.json'))['bench']['plusargs']))")
+TOP_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+
+.PHONY: all test cases model-check sim-cdr_lane sim-alkaid_cdr signoff-ci signoff views clean
+all: views
+
+include flow/Makefile.flow
+
+# reference model and vectors
+cases:
+	cd model && $(PYTHON) gen_cases.py
+
+model-check:
+	cd model && $(PYTHON) -m unittest test_model
+
+# the project's own RTL simulations, with its own cell and SRAM models
+$(SIM_DIR)/cdr_lane/Vcdr_lane_tb: $(TILE_RTL) tb/cdr_lane_tb.sv $(SIM_MODELS)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cdr_lane_tb \
+	  -Mdir $(SIM_DIR)/cdr_lane $(SIM_MODELS) $(TILE_RTL) tb/cdr_lane_tb.sv >$(SIM_DIR)/cdr_lane.build.log 2>&1
+
+$(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: $(TOP_RTL) tb/alkaid_cdr_tb_pkg.sv tb/alkaid_cdr_tb.sv $(SIM_MODELS)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module alkaid_cdr_tb \
+	  -Mdir $(SIM_DIR)/alkaid_cdr $(SIM_MODELS) $(TOP_RTL) tb/alkaid_cdr_tb_pkg.sv tb/alkaid_cdr_tb.sv >$(SIM_DIR)/alkaid_cdr.build.log 2>&1
+
+sim-cdr_lane: $(SIM_DIR)/cdr_lane/Vcdr_lane_tb
+	@for t in $(or $(TEST),$(TILE_TESTS)); do \
+	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/cdr_lane.$$t.log 2>&1; \
+	  echo "cdr_lane $$t: $$(tail -1 $(SIM_DIR)/cdr_lane.$$t.log)"; done
+
+sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
+	@for t in $(or $(TEST),$(TOP_TESTS)); do \
+	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$t.log 2>&1; \
+	  echo "alkaid_cdr $$t: $$(tail -1 $(SIM_DIR)/alkaid_cdr.$$t.log)"; done
+
+$(SIM_DIR)/cdr_lane/Vcdr_lane_tb $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: | $(SIM_DIR)
+$(SIM_DIR):
+	mkdir -p $@
