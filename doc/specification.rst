@@ -99,7 +99,11 @@ Word validity
 
 The lane is active when its core-domain configuration has been loaded at
 least once since the last core reset (see `Configuration transfer`_) and the
-shadow copy of ``CTRL.LOOP_EN`` is 1. Every word captured by the tile input
+shadow copy of ``CTRL.LOOP_EN`` is 1. The active state is registered, so it
+follows a load by one cycle, and the integrator takes a ``FREQ`` preset that
+arrives in the same transfer as ``LOOP_EN`` before the lane starts. Any other
+shadow value takes effect in the cycle after its load, for every word then in
+the pipeline; a word is not processed with one configuration from end to end. Every word captured by the tile input
 register carries a valid bit equal to the lane's active state in that cycle,
 and the bit travels with the word through the pipeline. An invalid word has a
 count of 0 and all symbols 0 at the tile output.
@@ -496,6 +500,9 @@ Capture registers (top, one node per lane)
      - ``CAP_DATA0`` to ``CAP_DATA3``
      - [15:0]
      - bits [15:0] to [63:48] of the last word read
+
+Every capture register resets to 0. Writes to ``CAP_DATA0`` to ``CAP_DATA3``
+are ignored, and ``ARM`` reads as 0.
 
 A raw word is stored as ``{16'h0000, adc_word[47:0]}`` and a decision word as
 ``{44'h0, sym_count[3:0], sym_data[15:0]}``, address 0 first. Raw words are
