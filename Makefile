@@ -45,3 +45,7 @@ sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
 $(SIM_DIR)/cdr_lane/Vcdr_lane_tb $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: | $(SIM_DIR)
 $(SIM_DIR):
 	mkdir -p $@
+
+# continuous integration
+test:
+	scripts/test.sh

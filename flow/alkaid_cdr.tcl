@@ -1,0 +1,242 @@
+# Floorplan, pin, grid, scan and placement settings of alkaid_cdr, sourced by
+# every stage after the database is read. Sizes follow from the tile's and
+# the SRAM's LEF, so a new tile abstract moves the die with it.
+
+# macro and driver views
+# The stage scripts read the standard cells. The top adds the SRAM, the
+# tile's view of the same corner, and the RVT buffers that the SDC names as
+# port drivers (they have no LEF, so nothing places them).
+if {![info exists corner]} {
+  set corner SS
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(CDR_LANE_VIEWS)]} {
+  set tile_views $::env(CDR_LANE_VIEWS)
+} else {
+  set tile_views $project_dir/build/cdr_lane/views
+}
+read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+read_liberty $tile_views/cdr_lane_[dict get {SS slow TT typical FF fast} $corner].lib
+read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# grids
+# Tiles and SRAMs go on the 0.054 um site grid and the 0.27 um rows, and on the
+# 0.048 um M4 and M5 tracks so that their pins line up with the top's tracks:
+# 0.432 um in x, 2.16 um in y.
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set row_height 0.27
+set macro_step_x 0.432
+set macro_step_y 2.16
+
+# macros
+set tile_master [[ord::get_db] findMaster cdr_lane]
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# die width
+# Eight tiles in one row with plain channels of at most 10 um between them
+# and at each end. On the 0.432 um step an end channel is 9.936 um, and the
+# lane pitch is the tile width plus 10 um, rounded down to the step. With the
+# 121.392 x 88.56 um tile:
+#   lane pitch 131.328 um, so channels of 9.936 um between tiles too,
+#   die width 9.936 + 7 * 131.328 + 121.392 + 9.936 = 1060.560 um.
+set end_channel [snap_down 10.0 $macro_step_x]
+set lane_pitch [snap_down [expr {$tile_width + 10.0}] $macro_step_x]
+set channel [expr {$lane_pitch - $tile_width}]
+set die_width [expr {2 * $end_channel + 7 * $lane_pitch + $tile_width}]
+
+# die height
+# The outline is a 7:1 rectangle, so the height is the width over 7 in whole
+# rows: 151.47 um for this tile.
+set die_height [expr {round($die_width / 7.0 / $row_height) * $row_height}]
+set core_margin 2.16
+set core_box [list $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# south strip
+# Each lane's SRAM sits on the core's south edge, so the strip is the SRAM's
+# 42 um plus 2 um of keep-out and a few rows for the cells that drive the
+# tile's south pins, rounded up to the 2.16 um step. The tile row starts at
+# 49.68 um, which leaves a strip of 47.52 um inside the core.
+set sram_y $core_margin
+set strip_gap 4.0
+set tile_y [snap_up [expr {$sram_y + $sram_height + $strip_gap}] $macro_step_y]
+
+# north strip
+# What is left above the tile row holds the packers and the PCS output
+# registers: 11.07 um for this tile. Less than 8 um would leave too few
+# rows for them, so the floorplan stops there.
+set north_strip [expr {$die_height - $core_margin - $tile_y - $tile_height}]
+if {$north_strip < 8.0} {
+  error "north strip of [format %.2f $north_strip] um: the tile is too tall for a 7:1 outline"
+}
+
+# lane positions
+# Lane k's tile starts at end_channel + k * lane_pitch. Its SRAM lies at the
+# east end of the lane under the tile, in R0, so that its pins on the west
+# edge face the lane's capture logic and ring node in the strip.
+set tile_x {}
+set sram_x {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x [expr {$end_channel + $lane * $lane_pitch}]
+  lappend tile_x $x
+  lappend sram_x [snap_down [expr {$x + $tile_width - $sram_width}] $macro_step_x]
+}
+set tile_orientation R0
+set sram_orientation R0
+set macro_orientations {R0 MY}
+set macro_halo 2.0
+
+# utilization
+# The strips and channels hold only the top's own cells, a few percent of
+# the core, so the tile's 58% serves as a ceiling.
+set utilization_target 0.58
+
+# routing layers
+# Signals use M2 to M7, and M8 and M9 carry only the supplies.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# pins
+# Pins sit on M5 at the south and north edges and on M4 at the west and east
+# edges. Rows are placed in this order, and a later pin moves off the tracks
+# that an earlier one took.
+set pin_vertical_layer M5
+set pin_horizontal_layer M4
+set pin_length 0.48
+set pin_spacing 0.096
+set middle_x [expr {$die_width / 2.0}]
+
+# Centre of one of the tile's pins, from its origin, along x or y.
+proc tile_pin_center {name axis} {
+  global tile_master
+  set box [[lindex [[$tile_master findMTerm $name] getMPins] 0] getBBox]
+  if {$axis eq "x"} {
+    return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clocks and test inputs
+# clk sits at the middle of the south edge, in the middle channel, so that
+# the tree's two halves match, with ring_clk beside it.
+set pin_rows {}
+lappend pin_rows [list south {clk} $middle_x $middle_x]
+lappend pin_rows [list south {ring_clk} [expr {$middle_x + 0.96}] [expr {$middle_x + 0.96}]]
+lappend pin_rows [list south {rst_n test_mode scan_en} [expr {$middle_x - 3.36}] [expr {$middle_x - 0.48}]]
+
+# scan
+# Each chain enters under tile 0's own scan input and leaves over tile 7's
+# own scan output.
+for {set chain 0} {$chain < 4} {incr chain} {
+  set x [expr {[lindex $tile_x 0] + [tile_pin_center "scan_in\[$chain\]" x]}]
+  lappend pin_rows [list south "scan_in\[$chain\]" $x $x]
+  set x [expr {[lindex $tile_x 7] + [tile_pin_center "scan_out\[$chain\]" x]}]
+  lappend pin_rows [list north "scan_out\[$chain\]" $x $x]
+}
+
+# configuration ring
+# The ring enters at the height of tile 0's ring inputs and leaves at the
+# height of tile 7's ring outputs.
+set ring_fields {valid write taken}
+foreach {field width} {hops 6 addr 4 data 16} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend ring_fields "$field\[$bit\]"
+  }
+}
+foreach name [concat {ring_rst_n} [lmap field $ring_fields {string cat ring_in_ $field}]] {
+  set y [expr {$tile_y + [tile_pin_center $name y]}]
+  lappend pin_rows [list west $name $y $y]
+}
+foreach field $ring_fields {
+  set y [expr {$tile_y + [tile_pin_center ring_out_$field y]}]
+  lappend pin_rows [list east ring_out_$field $y $y]
+}
+
+# lanes
+# adc_data of lane k runs across the south edge under tile k, west of its
+# SRAM, bit 0 westmost like the tile's slots. pcs_data and pcs_valid of lane
+# k run across the north edge over tile k.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x [lindex $tile_x $lane]
+  set names {}
+  for {set bit 0} {$bit < 48} {incr bit} {
+    lappend names "adc_data\[[expr {48 * $lane + $bit}]\]"
+  }
+  lappend pin_rows [list south $names [expr {$x + 1.0}] [expr {[lindex $sram_x $lane] - $macro_halo - 1.0}]]
+  set names {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "pcs_data\[[expr {16 * $lane + $bit}]\]"
+  }
+  lappend names "pcs_valid\[$lane\]"
+  lappend pin_rows [list north $names [expr {$x + 1.0}] [expr {$x + $tile_width - 1.0}]]
+}
+
+# power grid
+# M1 and M2 rails and vertical M5 straps feed the strips and channels. M6
+# crosses the tiles' M5 straps and the M5 straps laid over every SRAM, whose
+# own supply pins are horizontal M4 straps. M7, M8 and M9 form the mesh under
+# the bumps. Pins keep off the columns of the M5 straps.
+set strap_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set sram_strap_pitch 2.16
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_spacing 4.856
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_spacing 3.4
+set m8_strap_pitch 10.0
+
+# bumps
+# The SoC's bumps are 16 um pads, VDD and VSS columns taking turns every
+# 25 um along the macro, in rows 50 um apart centred on its height, so each
+# rail's bumps are 50 um apart both ways. Eight tiles of about 6 mW, eight
+# SRAMs at 3 mW and the top's own cells come to about 0.5 W/mm2 over the
+# 0.161 mm2 die. In this kit a mesh to M9 fed at that pitch from points on
+# the straps under each pad drops about 1.3% at 1.6 W/mm2, so well under 1%
+# is expected here, inside the top's 2%. M9 straps of one net are 10 um apart
+# and interleaved at 5 um, starting so that every pad has two straps of its
+# own net 5 um either side of its centre.
+set bump_pitch 25.0
+set bump_first_x 12.5
+set bump_rows {}
+for {set y [expr {round(($die_height - 100.0) / 2.0)}]} {$y + 8.0 <= $die_height} {set y [expr {$y + 50.0}]} {
+  lappend bump_rows $y
+}
+set m9_strap_width 1.6
+set m9_strap_spacing 3.4
+set m9_strap_pitch 10.0
+set m9_vdd_x [expr {$bump_first_x - 5.0}]
+
+# scan
+# The tiles sit in every chain, so the top stitches its own flops lane by
+# lane after global placement (top_global_place.tcl), not by the shared
+# column order.
+set scan_chains {}
+
+# placement
+set place_density 0.6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

@@ -1,0 +1,28 @@
+# libraries, database and the level's settings, shared by every stage
+
+set_thread_count 4
+
+set project_dir $::env(PROJECT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design $::env(DESIGN)
+set build_dir $project_dir/build/$design
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
+# Liberty of one corner in the flavours that synthesis used
+# LVT comes first. Only the slow corner is read unless the stage names another.
+if {![info exists corner]} {
+  set corner SS
+}
+foreach flavour {LVT SLVT} {
+  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+
+read_db $::env(STAGE_INPUT)
+source $project_dir/flow/$design.tcl
+
+# wire parasitics before extraction
+source $platform_dir/setRC.tcl

@@ -1,0 +1,21 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+# The straps are the tile's supply pins. Nothing is laid above M5, so that
+# the top's M6 can cross the tile anywhere.
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+pdngen
+
+write_db $::env(STAGE_OUTPUT)

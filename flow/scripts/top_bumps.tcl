@@ -1,0 +1,59 @@
+# Prints the bump feed points of the grid in STAGE_INPUT as the [power]
+# sources of signoff/alkaid_cdr.toml, after checking that each point lies on
+# an M9 strap of its own net. Run on the database of the grid stage or later.
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set block [ord::get_db_block]
+
+set m9_shapes {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend m9_shapes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+set points {VDD {} VSS {}}
+set column 0
+for {set x $bump_first_x} {$x + 8.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  foreach y $bump_rows {
+    foreach strap_x [list [expr {$x - 5.0}] [expr {$x + 5.0}]] {
+      set at_x [ord::microns_to_dbu $strap_x]
+      set at_y [ord::microns_to_dbu $y]
+      set found 0
+      foreach shape [dict get $m9_shapes $net_name] {
+        lassign $shape x0 y0 x1 y1
+        if {$at_x >= $x0 && $at_x <= $x1 && $at_y >= $y0 && $at_y <= $y1} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        error "no $net_name M9 strap at $strap_x $y"
+      }
+      dict lappend points $net_name [format {["M9", %.1f, %.1f]} $strap_x $y]
+    }
+  }
+  incr column
+}
+
+foreach net_name {VDD VSS} {
+  set lines {}
+  set line {}
+  foreach point [dict get $points $net_name] {
+    lappend line $point
+    if {[llength $line] == 6} {
+      lappend lines "  [join $line {, }],"
+      set line {}
+    }
+  }
+  if {[llength $line]} {
+    lappend lines "  [join $line {, }],"
+  }
+  puts "sources.$net_name = \["
+  puts [join $lines "\n"]
+  puts "\]"
+}

@@ -1,0 +1,158 @@
+include = "signoff/alkaid_cdr.limits.toml"
+design = "design.json"
+patience = 3
+
+# The tile's views come from its own flow. An early run on a stand-in names
+# another folder with -D tile_views=...
+[vars]
+tile_views = "build/cdr_lane/views"
+
+[files]
+synth = "build/alkaid_cdr/1_synth.v"
+odb = "build/alkaid_cdr/final.odb"
+gds = "build/alkaid_cdr/final.gds"
+
+[[macro]]
+name = "cdr_lane"
+lef = "$tile_views/cdr_lane.lef"
+gds = "$tile_views/cdr_lane.gds"
+lib = { slow = "$tile_views/cdr_lane_slow.lib", typical = "$tile_views/cdr_lane_typical.lib", fast = "$tile_views/cdr_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/alkaid_cdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alkaid_cdr_shift.sdc"]
+
+# scan ports, which the specification gives no budget: as the ADC and PCS
+# ports in functional operation, and within 40% of the shift period in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.424]
+
+# The resets start on their own clock only for the tile's view, and are
+# bounded by set_max_delay.
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["adc_data*", "scan_in*", "ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["pcs_data*", "pcs_valid*", "scan_out*", "ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# The SoC's bumps lie over the macro as 16 um pads, VDD and VSS columns
+# taking turns every 25 um from x = 12.5 um, in rows at y = 26, 76 and 126 um,
+# so each rail's bumps are 50 um apart both ways. Each pad feeds the two M9
+# straps of its net 5 um either side of its centre. The derivation of the
+# pitch is in flow/alkaid_cdr.tcl. The points below are printed by
+# flow/scripts/top_bumps.tcl for the 1060.56 x 151.47 um die.
+[power]
+sources.VDD = [
+  ["M9", 7.5, 26.0], ["M9", 17.5, 26.0], ["M9", 7.5, 76.0], ["M9", 17.5, 76.0], ["M9", 7.5, 126.0], ["M9", 17.5, 126.0],
+  ["M9", 57.5, 26.0], ["M9", 67.5, 26.0], ["M9", 57.5, 76.0], ["M9", 67.5, 76.0], ["M9", 57.5, 126.0], ["M9", 67.5, 126.0],
+  ["M9", 107.5, 26.0], ["M9", 117.5, 26.0], ["M9", 107.5, 76.0], ["M9", 117.5, 76.0], ["M9", 107.5, 126.0], ["M9", 117.5, 126.0],
+  ["M9", 157.5, 26.0], ["M9", 167.5, 26.0], ["M9", 157.5, 76.0], ["M9", 167.5, 76.0], ["M9", 157.5, 126.0], ["M9", 167.5, 126.0],
+  ["M9", 207.5, 26.0], ["M9", 217.5, 26.0], ["M9", 207.5, 76.0], ["M9", 217.5, 76.0], ["M9", 207.5, 126.0], ["M9", 217.5, 126.0],
+  ["M9", 257.5, 26.0], ["M9", 267.5, 26.0], ["M9", 257.5, 76.0], ["M9", 267.5, 76.0], ["M9", 257.5, 126.0], ["M9", 267.5, 126.0],
+  ["M9", 307.5, 26.0], ["M9", 317.5, 26.0], ["M9", 307.5, 76.0], ["M9", 317.5, 76.0], ["M9", 307.5, 126.0], ["M9", 317.5, 126.0],
+  ["M9", 357.5, 26.0], ["M9", 367.5, 26.0], ["M9", 357.5, 76.0], ["M9", 367.5, 76.0], ["M9", 357.5, 126.0], ["M9", 367.5, 126.0],
+  ["M9", 407.5, 26.0], ["M9", 417.5, 26.0], ["M9", 407.5, 76.0], ["M9", 417.5, 76.0], ["M9", 407.5, 126.0], ["M9", 417.5, 126.0],
+  ["M9", 457.5, 26.0], ["M9", 467.5, 26.0], ["M9", 457.5, 76.0], ["M9", 467.5, 76.0], ["M9", 457.5, 126.0], ["M9", 467.5, 126.0],
+  ["M9", 507.5, 26.0], ["M9", 517.5, 26.0], ["M9", 507.5, 76.0], ["M9", 517.5, 76.0], ["M9", 507.5, 126.0], ["M9", 517.5, 126.0],
+  ["M9", 557.5, 26.0], ["M9", 567.5, 26.0], ["M9", 557.5, 76.0], ["M9", 567.5, 76.0], ["M9", 557.5, 126.0], ["M9", 567.5, 126.0],
+  ["M9", 607.5, 26.0], ["M9", 617.5, 26.0], ["M9", 607.5, 76.0], ["M9", 617.5, 76.0], ["M9", 607.5, 126.0], ["M9", 617.5, 126.0],
+  ["M9", 657.5, 26.0], ["M9", 667.5, 26.0], ["M9", 657.5, 76.0], ["M9", 667.5, 76.0], ["M9", 657.5, 126.0], ["M9", 667.5, 126.0],
+  ["M9", 707.5, 26.0], ["M9", 717.5, 26.0], ["M9", 707.5, 76.0], ["M9", 717.5, 76.0], ["M9", 707.5, 126.0], ["M9", 717.5, 126.0],
+  ["M9", 757.5, 26.0], ["M9", 767.5, 26.0], ["M9", 757.5, 76.0], ["M9", 767.5, 76.0], ["M9", 757.5, 126.0], ["M9", 767.5, 126.0],
+  ["M9", 807.5, 26.0], ["M9", 817.5, 26.0], ["M9", 807.5, 76.0], ["M9", 817.5, 76.0], ["M9", 807.5, 126.0], ["M9", 817.5, 126.0],
+  ["M9", 857.5, 26.0], ["M9", 867.5, 26.0], ["M9", 857.5, 76.0], ["M9", 867.5, 76.0], ["M9", 857.5, 126.0], ["M9", 867.5, 126.0],
+  ["M9", 907.5, 26.0], ["M9", 917.5, 26.0], ["M9", 907.5, 76.0], ["M9", 917.5, 76.0], ["M9", 907.5, 126.0], ["M9", 917.5, 126.0],
+  ["M9", 957.5, 26.0], ["M9", 967.5, 26.0], ["M9", 957.5, 76.0], ["M9", 967.5, 76.0], ["M9", 957.5, 126.0], ["M9", 967.5, 126.0],
+  ["M9", 1007.5, 26.0], ["M9", 1017.5, 26.0], ["M9", 1007.5, 76.0], ["M9", 1017.5, 76.0], ["M9", 1007.5, 126.0], ["M9", 1017.5, 126.0],
+]
+sources.VSS = [
+  ["M9", 32.5, 26.0], ["M9", 42.5, 26.0], ["M9", 32.5, 76.0], ["M9", 42.5, 76.0], ["M9", 32.5, 126.0], ["M9", 42.5, 126.0],
+  ["M9", 82.5, 26.0], ["M9", 92.5, 26.0], ["M9", 82.5, 76.0], ["M9", 92.5, 76.0], ["M9", 82.5, 126.0], ["M9", 92.5, 126.0],
+  ["M9", 132.5, 26.0], ["M9", 142.5, 26.0], ["M9", 132.5, 76.0], ["M9", 142.5, 76.0], ["M9", 132.5, 126.0], ["M9", 142.5, 126.0],
+  ["M9", 182.5, 26.0], ["M9", 192.5, 26.0], ["M9", 182.5, 76.0], ["M9", 192.5, 76.0], ["M9", 182.5, 126.0], ["M9", 192.5, 126.0],
+  ["M9", 232.5, 26.0], ["M9", 242.5, 26.0], ["M9", 232.5, 76.0], ["M9", 242.5, 76.0], ["M9", 232.5, 126.0], ["M9", 242.5, 126.0],
+  ["M9", 282.5, 26.0], ["M9", 292.5, 26.0], ["M9", 282.5, 76.0], ["M9", 292.5, 76.0], ["M9", 282.5, 126.0], ["M9", 292.5, 126.0],
+  ["M9", 332.5, 26.0], ["M9", 342.5, 26.0], ["M9", 332.5, 76.0], ["M9", 342.5, 76.0], ["M9", 332.5, 126.0], ["M9", 342.5, 126.0],
+  ["M9", 382.5, 26.0], ["M9", 392.5, 26.0], ["M9", 382.5, 76.0], ["M9", 392.5, 76.0], ["M9", 382.5, 126.0], ["M9", 392.5, 126.0],
+  ["M9", 432.5, 26.0], ["M9", 442.5, 26.0], ["M9", 432.5, 76.0], ["M9", 442.5, 76.0], ["M9", 432.5, 126.0], ["M9", 442.5, 126.0],
+  ["M9", 482.5, 26.0], ["M9", 492.5, 26.0], ["M9", 482.5, 76.0], ["M9", 492.5, 76.0], ["M9", 482.5, 126.0], ["M9", 492.5, 126.0],
+  ["M9", 532.5, 26.0], ["M9", 542.5, 26.0], ["M9", 532.5, 76.0], ["M9", 542.5, 76.0], ["M9", 532.5, 126.0], ["M9", 542.5, 126.0],
+  ["M9", 582.5, 26.0], ["M9", 592.5, 26.0], ["M9", 582.5, 76.0], ["M9", 592.5, 76.0], ["M9", 582.5, 126.0], ["M9", 592.5, 126.0],
+  ["M9", 632.5, 26.0], ["M9", 642.5, 26.0], ["M9", 632.5, 76.0], ["M9", 642.5, 76.0], ["M9", 632.5, 126.0], ["M9", 642.5, 126.0],
+  ["M9", 682.5, 26.0], ["M9", 692.5, 26.0], ["M9", 682.5, 76.0], ["M9", 692.5, 76.0], ["M9", 682.5, 126.0], ["M9", 692.5, 126.0],
+  ["M9", 732.5, 26.0], ["M9", 742.5, 26.0], ["M9", 732.5, 76.0], ["M9", 742.5, 76.0], ["M9", 732.5, 126.0], ["M9", 742.5, 126.0],
+  ["M9", 782.5, 26.0], ["M9", 792.5, 26.0], ["M9", 782.5, 76.0], ["M9", 792.5, 76.0], ["M9", 782.5, 126.0], ["M9", 792.5, 126.0],
+  ["M9", 832.5, 26.0], ["M9", 842.5, 26.0], ["M9", 832.5, 76.0], ["M9", 842.5, 76.0], ["M9", 832.5, 126.0], ["M9", 842.5, 126.0],
+  ["M9", 882.5, 26.0], ["M9", 892.5, 26.0], ["M9", 882.5, 76.0], ["M9", 892.5, 76.0], ["M9", 882.5, 126.0], ["M9", 892.5, 126.0],
+  ["M9", 932.5, 26.0], ["M9", 942.5, 26.0], ["M9", 932.5, 76.0], ["M9", 942.5, 76.0], ["M9", 932.5, 126.0], ["M9", 942.5, 126.0],
+  ["M9", 982.5, 26.0], ["M9", 992.5, 26.0], ["M9", 982.5, 76.0], ["M9", 992.5, 76.0], ["M9", 982.5, 126.0], ["M9", 992.5, 126.0],
+  ["M9", 1032.5, 26.0], ["M9", 1042.5, 26.0], ["M9", 1032.5, 76.0], ["M9", 1042.5, 76.0], ["M9", 1032.5, 126.0], ["M9", 1042.5, 126.0],
+]
+
+# The top's flops become scan flops after synthesis and are stitched into the
+# chains ahead of each tile, so the scan ports and tile scan inputs are rewired.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added in the layout flow"
+
+# resets
+# The raw resets also reach the tiles, which synchronize them inside, as
+# their own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["lanes*.tile*"]
+modes = ["func"]
+reason = "each tile releases both resets through its own two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage reset synchronizer of each level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes both resets straight through the synchronizers in shift"
+
+# handshake between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes*.node/command_request*", "lanes*.capture/command_acknowledge*", "lanes*.capture/capture_busy*", "lanes*.capture/capture_done*", "core_reset_sync/stage2*"]
+reason = "capture request, its acknowledge, capture status and the synchronized core reset, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes*.node/command_read*", "lanes*.node/command_data*"]
+reason = "the transfer register holds the command until the acknowledge returns; the core loads it through command_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes*.capture/read_result*"]
+reason = "the read result is held until the synchronized acknowledge has set READY, which selects it onto the ring"
