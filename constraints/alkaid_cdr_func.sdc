@@ -66,15 +66,18 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 
 # resets
 # Both resets are asserted asynchronously and released through the
-# synchronizers of each level, so each keeps a bound of one core period to
-# its own synchronizer and the tiles' reset pins, and no hold check. The
-# tile's view times its reset pins against its clocks, so each reset starts
-# on its own clock.
+# synchronizers of each level, so each keeps a bound to its own synchronizer
+# and the tiles' reset pins, and no hold check. rst_n is bounded to one core
+# period. ring_rst_n is bounded to half a ring period, as the ring ports are,
+# because it crosses the whole die to tile 7 and its arrival spread then
+# stays far inside its minimum length of four ring periods. The tile's view
+# times its reset pins against its clocks, so each reset starts on its own
+# clock.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] \
   -to [concat [get_cells {core_reset_sync/stage*}] [get_pins {lanes*.tile/rst_n}]]
-set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n] \
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] \
   -to [concat [get_cells {ring_reset_sync/stage*}] [get_pins {lanes*.tile/ring_rst_n}]]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

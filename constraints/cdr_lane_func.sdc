@@ -62,9 +62,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 
 # asynchronous resets
 # rst_n and ring_rst_n are asserted asynchronously and released through the
-# reset synchronizers, so their paths are bounded to one core period and get
-# no hold check.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
+# reset synchronizers, so their paths get a bound and no hold check. rst_n is
+# bounded to one core period and ring_rst_n to half a ring period, as at the
+# top, which keeps the arrival spread far inside each reset's minimum length.
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring to core
