@@ -27,7 +27,9 @@ Plan review
      - serious
      - The word phase runs over [-1, 1) with base offsets -1, 0 and +1, drops
        only at +1 and holds only at -1. The window spans samples -2 to +9.
-     - ``cdr_lane:jitter0``
+     - ``cdr_lane:jitter0``: tracks without slips, but fails on decision
+       errors, since the jitter moves the fraction beyond the interpolator's
+       open range (runs/lane_lock_study.rst)
    * - 2
      - Readback differs from the core shadows after a reset of one domain
        alone.
@@ -44,14 +46,14 @@ Plan review
      - The core is sized for about 4,200 um2 of routed cells and derived
        again from the placed tile.
      - utilization measured by ``scripts/check_floorplan.tcl`` on the placed
-       tile, in CI
+       tile, in CI: 48.8% placed
    * - 4
      - The FFE stage and the last Horner step take about 880 ps of LVT cells
        at SS before wires, and SLVT would exceed the 28% cap.
      - serious
      - Both are split into a carry-save stage and a resolve stage. The slot
        phases are computed beside the history register.
-     - placed timing of the tile at SS, and its SLVT share
+     - placed timing of the tile at SS: WNS -3.2 ps, SLVT 18.1%
    * - 5
      - A decrementing hop count returns to its start after 16 nodes, so a
        second chained macro acts on the same frame.
@@ -121,7 +123,10 @@ Second review
      - serious
      - The integrator is limited to [-488, +1,465] ppm, and a held phase
        freezes only the integrator's decreases.
-     - ``cdr_lane:relock`` (preset at the minimum, dead input, then signal)
+     - ``cdr_lane:relock`` (preset at the minimum, dead input, then signal
+       at +500 ppm): the lane relocks at word 1,280 with the integrator rising
+       from -474 ppm; the run fails only on decision errors after lock, which
+       have the cause of requirement 8's miss (runs/lane_lock_study.rst)
    * - 13
      - Port registers balanced to 550 ps of insertion cannot meet the 424 ps
        PCS output delay, and the ADC inputs would need 558 ps of hold delay.
@@ -140,4 +145,50 @@ Second review
        transfer, every other ring register is cleared synchronously, and the
        core loads only while it does not see the ring domain in reset. The
        core therefore loads a complete old or new value.
-     - ``alkaid_cdr:resets`` (ring reset swept over each cycle of a transfer)
+     - ``alkaid_cdr:reset_transfer`` (ring reset placed 1 to 16 ring cycles
+       after each tile's ``CTRL`` write, both ways); passes
+
+Found during design
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - With one free-running sample per symbol and the four-tap cubic
+       interpolator, decisions are error-free only within about 0.16 sample
+       of a sample point, so a lane with a frequency offset is never
+       error-free after lock (requirement 8).
+     - serious
+     - None within the requirements: no channel, configuration or detector
+       input closed it on the model. It needs an ADC clock locked to the
+       symbol rate or two samples per symbol. Listed as a miss.
+     - ``cdr_lane:lock``, ``workload``, ``jitter0``, ``relock``,
+       ``alkaid_cdr:workload`` (all fail); runs/lane_lock_study.rst
+   * - 16
+     - A ring write followed by FREQ and LOOP_EN in one transfer left the
+       integrator on the old preset, because the lane became active in the
+       cycle of the load.
+     - minor
+     - The active state is registered, so the preset loads first.
+     - ``cdr_lane:resets``, ``cdr_lane:ring``
+   * - 17
+     - ``ring_rst_n`` crosses the whole die to tile 7 and missed a bound of
+       one core period by 27 ps at placement.
+     - minor
+     - The bound is half a ring period, as for the ring ports; its arrival
+       spread stays far inside the four ring periods of its minimum length.
+     - placed timing of the top at SS
+   * - 18
+     - The top's synchronous core reset reaches all eight lanes from one
+       synchronizer in one cycle.
+     - minor
+     - None yet: it has 115 ps of slack placed. A reset register per lane
+       is the fix if the clock tree takes that slack.
+     - placed and routed timing of the top

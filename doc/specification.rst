@@ -607,3 +607,115 @@ has no asynchronous reset. The clocks run during a reset.
 The minimum lengths let the other domain's two-stage synchronizer see each
 reset before it ends, so every handshake across the domains is cleared in a
 known way.
+
+Floorplan
+=========
+
+The die is a 7:1 rectangle between the AFE on the south and the PCS on the
+north, with the eight tiles in one row along its length. Data flows south to
+north in every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - tile core
+     - 117.072 x 84.24 um (9,862 um2)
+     - 4,643 um2 of synthesized cells at ``FFE_TAPS`` = 3, 20% growth to
+       routing and 37 um2 of taps at 58% utilization, shaped to the top's
+       row and snapped to the top's 0.432 x 2.16 um placement steps
+   * - tile outline
+     - 119.232 x 86.4 um
+     - core and a 1.08 um pin margin
+   * - lane pitch
+     - 129.168 um
+     - tile width and a plain channel of 9.936 um (10 um rounded down to
+       the placement step)
+   * - die
+     - 1,043.28 x 149.04 um (155,490 um2, 7.00:1)
+     - two end channels, seven lane pitches and one tile; the height is the
+       width over 7 in whole rows
+   * - south strip
+     - 47.52 um inside the core
+     - SRAM height 42 um and a 4 um gap, rounded up to the step
+   * - north strip
+     - 10.8 um
+     - what remains above the tile row
+
+Each lane's SRAM (16.72 x 42 um) sits at the east end of its lane, flush with
+the core's south edge, placed R0 so that its M4 pins face the lane's capture
+logic. Inside the tile the eight interpolator slots lie in fenced columns
+west to east in word order, the input registers along the south edge, then
+the FFE, slicer and detector towards the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Tile
+     - Top
+   * - ``adc_data``
+     - south, M5, sample ``k`` in the ``k``-th eighth
+     - south, M5, lane ``k`` under tile ``k``
+   * - ``sym_data``, ``sym_count`` / ``pcs_data``, ``pcs_valid``
+     - north, M5, symbol ``k`` in the ``k``-th eighth; ``sym_count`` at the
+       middle
+     - north, M5, lane ``k`` over tile ``k``
+   * - ``clk``, ``ring_clk``
+     - south, middle, ``ring_clk`` beside ``clk``
+     - south, middle of the middle channel, ``ring_clk`` 0.96 um east
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - south, beside ``clk``
+     - south, beside ``clk``
+   * - ``ring_in_*``, ``ring_rst_n``
+     - west, M4
+     - west, M4, level with tile 0's pins
+   * - ``ring_out_*``
+     - east, M4
+     - east, M4, level with tile 7's pins
+   * - ``scan_in``, ``scan_out``
+     - south and north, chains 0 to 2 at the middle of their thirds
+     - under tile 0's ``scan_in`` and over tile 7's ``scan_out``
+
+Signals route on M2 to M5 in the tile and M2 to M7 at the top, which crosses
+the tiles on M6 and M7. M8 and M9 carry only supplies.
+
+Power
+=====
+
+The tile's grid is M1 and M2 rails with vertical M5 straps of 0.12 um at a
+5.4 um pitch, which are its supply pins. The top has M6 straps across
+everything that meet the tiles' M5 straps, M7, and a mesh of 1.6 um straps
+on M8 and M9 with each net's straps 10 um apart. Vertical M5 straps at a
+2.16 um pitch over each SRAM join its horizontal M4 supply straps to M6, and
+the strips and channels have M1 and M2 rails and M5 straps of their own.
+
+The static drop limit of 3% per rail is shared as 1% in the tile and 2% at
+the top, with each SRAM taken as 3 mW. The SoC's bumps over the macro are
+16 um pads with VDD and VSS columns alternating every 25 um and rows at
+y = 26, 76 and 126 um, so each rail's bumps are 50 um apart in both
+directions. Each pad feeds the two M9 straps of its net under it.
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge and ``ring_clk`` beside it.
+The insertion delay from the ``clk`` port to any register, through the
+hierarchy, is at most 595 ps: 300 ps from the pin to the tile pins, 250 ps
+inside a tile and 45 ps of margin. The top's registers are balanced to the
+tiles' internal latency. Port delays count from the mean clock arrival at
+the macro's registers, so the SoC's clock tree is balanced against the
+insertion delay that the integration notes give.
+
+Scan
+====
+
+Each level has four chains stitched by location: chains 0 to 2 hold the
+``clk`` registers and chain 3 the ``ring_clk`` registers. At the top, chain
+``c`` runs from ``scan_in[c]`` through lane 0's own registers, tile 0, lane 1's
+registers, tile 1 and so on to ``scan_out[c]``. Registers with an
+asynchronous reset (the reset synchronizers) and the first stage of every
+synchronizer stay plain flip-flops off the chains. The kit's scan flip-flop
+has only an inverted output, so every chain inverts at each stage.

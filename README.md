@@ -20,20 +20,20 @@ requirement 8 of the customer's requirements is missed (see Open items).
 
 ## Targets and results
 
-Figures come from commit `HEAD` of the branch at the time of the runs named
-in `runs/runs.rst`. Placed figures are at the slow corner (SS) with ideal
+Figures come from the sources of commit `1caf281`, by the runs in
+`runs/runs.rst`. Placed figures are at the slow corner (SS) with ideal
 clocks, 5% derates and the 28 ps setup uncertainty; the SRAM's view is
 typical only, so top-level figures through it are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock | 941 ps | tile WNS -6.0 ps, TNS -11.7 ps placed; top WNS 0 (worst +48.0 ps) placed | `cdr_lane` place, `alkaid_cdr` place |
-| hold (ideal clocks) | 8 ps uncertainty | tile -3.4 ps, top +11.3 ps placed | as above |
-| SLVT share | at most 28% | tile 17.8%, top 18.5% of placed cells | as above |
-| tile utilization | 58% routed | 46.4% placed | `cdr_lane` place |
-| tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 37,169 placed | `cdr_lane` synth, place |
-| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 9,361 placed | `alkaid_cdr` synth, place |
-| outline | 7:1, tiles in one row, channels at most 10 um | 1,060.56 x 151.47 um (7.00:1), channels 9.936 um | `alkaid_cdr` floorplan |
+| core clock | 941 ps | tile WNS -3.2 ps, TNS -6.3 ps placed; top WNS 0 (worst +93.7 ps) placed | `cdr_lane` place, `alkaid_cdr` place |
+| hold (ideal clocks) | 8 ps uncertainty | tile -4.3 ps, top +10.1 ps placed | as above |
+| SLVT share | at most 28% | tile 18.1%, top 18.5% of placed cells (routed share not measured yet) | as above |
+| tile utilization | 58% routed | 48.8% placed (cells and taps) | `cdr_lane` place |
+| tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 37,213 placed | `cdr_lane` synth, place |
+| top cells | 10,000 planned, 20,000 ceiling | 8,809 synthesized, 9,419 placed | `alkaid_cdr` synth, place |
+| outline | 7:1, tiles in one row, channels at most 10 um | 1,043.28 x 149.04 um (7.00:1), channels 9.936 um | `alkaid_cdr` floorplan |
 | loop latency | at most 16 cycles | 15 (specification, section Pipeline and latency; RTL bit-exact with the model) | tile bench |
 | lane throughput | 7.99 symbols per cycle | 7.992 (69,307 symbols in 8,672 cycles) | `cdr_lane:workload` |
 | macro throughput | 135.8 Gb/s | 135.91 Gb/s | `alkaid_cdr:workload` |
