@@ -42,7 +42,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=random_input"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,10 +14,12 @@ module cdr_lane_tb;
   localparam int KIND_DATA = 2;
   localparam int KIND_IDLE = 3;
   localparam int KIND_RECORD = 4;
+  localparam int KIND_MODEL = 5;
 
   localparam int MODE_ZERO = 0;
   localparam int MODE_DATA = 1;
   localparam int MODE_RANDOM = 2;
+  localparam int MODE_SAMPLES = 3;
 
   localparam int ADDR_CTRL = 0;
   localparam int ADDR_THRESH = 6;
@@ -195,6 +197,8 @@ module cdr_lane_tb;
 
   // ring model and checker
   logic [15:0] reg_model [0:7];
+  realtime ring_rise_time;
+  realtime ring_change_time;
   frame_t ring_expected;
   bit     ring_expected_accept;
   bit     ring_expected_status;
@@ -208,21 +212,28 @@ module cdr_lane_tb;
       reg_model[a] = register_reset(a);
   endtask
 
+  // the synchronizer falls at once, the registers clear at the next ring edge
+  bit ring_reset_seen;
+
   always @(negedge ring_rst_n)
-    reset_register_model();
+    ring_reset_seen = 1;
 
   always @(posedge ring_clk) begin
     frame_t incoming;
     bit accept;
     incoming = {ring_in_valid, ring_in_write, ring_in_taken, ring_in_hops, ring_in_addr, ring_in_data};
     ring_edges = ring_edges + 1;
-    if (!ring_rst_n)
+    ring_rise_time = $realtime;
+    if (!ring_rst_n || ring_reset_seen) begin
+      reset_register_model();
       ring_edges_since_release = 0;
-    else if (ring_edges_since_release < 1000)
+    end else if (ring_edges_since_release < 1000)
       ring_edges_since_release = ring_edges_since_release + 1;
+    ring_reset_seen = 0;
 
-    // the third edge after the release is the first that accepts a frame
-    accept = ring_rst_n && ring_edges_since_release >= 3;
+    // the third edge after the release is the first that accepts a frame,
+    // the first in test mode
+    accept = ring_rst_n && ring_edges_since_release >= (test_mode ? 1 : 3);
     ring_expected_accept = accept;
     ring_expected_status = 0;
     ring_expected = incoming;
@@ -246,12 +257,20 @@ module cdr_lane_tb;
     end
   end
 
+  always @(ring_out_valid or ring_out_write or ring_out_taken or ring_out_hops or ring_out_addr or ring_out_data) begin
+    ring_change_time = $realtime;
+    #0.001;
+    if (ring_check_on && ring_change_time != ring_rise_time)
+      mismatch($sformatf("ring frame changes at %0.3f ns, off the ring_clk edge at %0.3f ns", ring_change_time,
+                         ring_rise_time));
+  end
+
   always @(negedge ring_clk) begin
     frame_t outgoing;
     outgoing = {ring_out_valid, ring_out_write, ring_out_taken, ring_out_hops, ring_out_addr, ring_out_data};
     if (ring_check_on) begin
-      // an asynchronous ring reset invalidates the frame at once, not at the next edge
-      if (!ring_rst_n || !ring_expected_accept) begin
+      // a frame registered before the ring reset fell stays until the next ring edge
+      if (!ring_expected_accept) begin
         if (outgoing.valid)
           mismatch($sformatf("ring frame %h leaves a node that is in reset or not yet accepting", outgoing));
       end else if (ring_expected_status) begin
@@ -346,12 +365,17 @@ module cdr_lane_tb;
   // core-domain reset tracking
   bit     core_reset_seen;
   longint last_reset_edge;
+  int     release_edges;
+  realtime clk_rise_time;
 
   always @(negedge rst_n)
     core_reset_seen = 1;
 
   // word source
   tag_t   tags [0:63];
+  logic [47:0] words [0:63];
+  int     sample_range;
+  bit     model_tagging;
   int     drive_mode;
   bit     zero_tagging;
   bit     idle_tagging;
@@ -361,10 +385,17 @@ module cdr_lane_tb;
   int     data_drive_end;
   bit     data_done;
 
+  // after rst_n rises the synchronizer takes two edges, the shadows load at
+  // the third at the earliest and the active state follows at the fourth, so
+  // no word captured before the fifth edge can be valid. Test mode bypasses the
+  // synchronizer and moves this two edges earlier.
   always @(posedge clk) begin
     clk_edges = clk_edges + 1;
-    if (core_reset_seen || !rst_n)
+    clk_rise_time = $realtime;
+    if (core_reset_seen || !rst_n) begin
       last_reset_edge = clk_edges;
+      release_edges = test_mode ? 2 : 4;
+    end
     core_reset_seen = 0;
   end
 
@@ -399,6 +430,11 @@ module cdr_lane_tb;
       end
     end else if (drive_mode == MODE_RANDOM) begin
       word = {random32(), 16'(random32())};
+    end else if (drive_mode == MODE_SAMPLES) begin
+      for (int k = 0; k < 8; k++)
+        word[6*k +: 6] = sample_range == 0 ? 6'd0 : 6'(random_below(2 * sample_range) - sample_range);
+      if (model_tagging)
+        tag.kind = 3'(KIND_MODEL);
     end else if (zero_tagging) begin
       tag = zero_tag();
     end
@@ -413,7 +449,207 @@ module cdr_lane_tb;
     end
     adc_data = word;
     tags[6'(clk_edges + 1)] = tag;
+    words[6'(clk_edges + 1)] = word;
   end
+
+  // lane reference for a run of valid words that starts from an inactive lane.
+  // Word n is the one captured at clk edge n. The word after a checked word is
+  // taken as valid, so the bench keeps the lane running past the last word it
+  // checks.
+  localparam longint FREQ_MIN = -512 * 256;
+  localparam longint FREQ_MAX = 1536 * 256 - 1;
+
+  bit     model_started;
+  longint model_first;
+  int     model_checked;
+  longint model_phase;
+  longint model_freq;
+  bit     model_held;
+  int     model_taps [4];
+  int     model_h1;
+  int     model_thresh;
+  int     model_kp;
+  int     model_ki;
+  int     model_y [0:63][0:7];
+  int     model_count [0:63];
+  int     model_last_z [0:63];
+  int     model_last_level [0:63];
+  longint model_error [0:63];
+
+  function automatic longint floor_div(input longint a, input longint b);
+    longint q;
+    q = a / b;
+    if (a % b != 0 && (a < 0) != (b < 0))
+      q = q - 1;
+    return q;
+  endfunction
+
+  function automatic longint saturate(input longint x, input int bits);
+    longint top;
+    top = (longint'(1) << (bits - 1)) - 1;
+    if (x > top)
+      return top;
+    if (x < -top - 1)
+      return -top - 1;
+    return x;
+  endfunction
+
+  function automatic int farrow(input int xm1, input int x0, input int x1, input int x2, input int m);
+    longint d;
+    longint c3;
+    longint c2;
+    longint c1;
+    longint v2;
+    longint v1;
+    longint v0;
+    d = floor_div(longint'(x2 - xm1) * 64 + 3, 6);
+    c3 = d + longint'(x0 - x1) * 32;
+    c2 = longint'(xm1 + x1) * 32 - longint'(x0) * 64;
+    c1 = longint'(x1) * 64 - longint'(x0 + xm1) * 32 - d;
+    v2 = c2 + ((c3 * m) >>> 7);
+    v1 = c1 + ((v2 * m) >>> 7);
+    v0 = longint'(x0) * 64 + ((v1 * m) >>> 7);
+    return int'(saturate((v0 + 8) >>> 4, 8));
+  endfunction
+
+  function automatic int model_sample(input longint n, input int s);
+    logic [47:0] word;
+    if (s < 0) begin
+      if (n - 1 < model_first)
+        return 0;
+      word = words[6'(n - 1)];
+      s = s + 8;
+    end else if (s > 7) begin
+      word = words[6'(n + 1)];
+      s = s - 8;
+    end else begin
+      word = words[6'(n)];
+    end
+    return int'($signed(word[6*s +: 6]));
+  endfunction
+
+  function automatic void model_start(input longint n);
+    longint preset;
+    model_started = 1;
+    model_first = n;
+    for (int t = 0; t < 4; t++)
+      model_taps[t] = int'($signed(reg_model[1 + t][5:0]));
+    model_h1 = int'($signed(reg_model[5][5:0]));
+    model_thresh = int'(reg_model[6][7:0]);
+    model_kp = int'(reg_model[0][7:4]);
+    model_ki = int'(reg_model[0][11:8]);
+    preset = longint'($signed(reg_model[7][11:0])) * 256;
+    model_phase = 0;
+    model_freq = preset < FREQ_MIN ? FREQ_MIN : preset > FREQ_MAX ? FREQ_MAX : preset;
+    model_held = 0;
+  endfunction
+
+  // stage 2: slot phases, counts and interpolated symbols, then the loop update
+  function automatic void model_slots(input longint n);
+    longint f;
+    longint slot_phase;
+    longint last_phase;
+    longint next_phase;
+    longint e;
+    longint prop;
+    longint inc;
+    int offset;
+    int fraction;
+    int base;
+    bit drop;
+    bit error_valid;
+
+    f = model_freq >>> 8;
+    last_phase = model_phase + 7 * f;
+    if (last_phase < -PHASE_ONE)
+      last_phase = -PHASE_ONE;
+    drop = last_phase >= PHASE_ONE;
+    model_count[n[5:0]] = drop ? 7 : 8;
+    for (int j = 0; j < 8; j++) begin
+      slot_phase = model_phase + j * f;
+      if (slot_phase < -PHASE_ONE)
+        slot_phase = -PHASE_ONE;
+      offset = int'(slot_phase >>> 20);
+      fraction = int'((slot_phase >>> 13) & 127);
+      base = j + offset;
+      if (j < model_count[n[5:0]])
+        model_y[n[5:0]][j] = farrow(model_sample(n, base - 1), model_sample(n, base), model_sample(n, base + 1),
+                                    model_sample(n, base + 2), fraction);
+      else
+        model_y[n[5:0]][j] = 0;
+    end
+
+    error_valid = n - 13 >= model_first;
+    e = error_valid ? model_error[6'(n - 13)] : 0;
+    prop = (e * (longint'(1) << model_kp)) >>> 4;
+    if (prop > (1 << 18) - 1)
+      prop = (1 << 18) - 1;
+    if (prop < -((1 << 18) - 1))
+      prop = -((1 << 18) - 1);
+    if (!error_valid)
+      prop = 0;
+    inc = (e * (longint'(1) << model_ki)) >>> 8;
+    if (error_valid && !(model_held && inc < 0)) begin
+      model_freq = model_freq + inc;
+      if (model_freq < FREQ_MIN)
+        model_freq = FREQ_MIN;
+      if (model_freq > FREQ_MAX)
+        model_freq = FREQ_MAX;
+    end
+    if (drop) begin
+      model_phase = model_phase + 7 * f + prop - PHASE_ONE;
+      model_held = 0;
+    end else begin
+      next_phase = model_phase + 8 * f + prop;
+      model_held = next_phase < -PHASE_ONE;
+      model_phase = model_held ? -PHASE_ONE : next_phase;
+    end
+  endfunction
+
+  // stages 8 to 14: FFE, slicer with DFE, detector sum and tile output
+  function automatic void model_decide(input longint n, output logic [3:0] count, output logic [15:0] data);
+    int y [-2:8];
+    int z [0:7];
+    int level [0:7];
+    int previous_count;
+    int previous_level;
+    int previous_z;
+    bit previous_valid;
+    longint acc;
+    longint e;
+    int a;
+    int a_before;
+
+    count = 4'(model_count[n[5:0]]);
+    previous_valid = n - 1 >= model_first;
+    previous_count = previous_valid ? model_count[6'(n - 1)] : 8;
+    y[-2] = previous_valid ? model_y[6'(n - 1)][previous_count - 2] : 0;
+    y[-1] = previous_valid ? model_y[6'(n - 1)][previous_count - 1] : 0;
+    for (int k = 0; k < 8; k++)
+      y[k] = model_y[n[5:0]][k];
+    y[int'(count)] = model_y[6'(n + 1)][0];
+
+    data = '0;
+    previous_level = previous_valid ? model_last_level[6'(n - 1)] : 0;
+    previous_z = previous_valid ? model_last_z[6'(n - 1)] : 0;
+    e = 0;
+    for (int k = 0; k < int'(count); k++) begin
+      acc = longint'(model_taps[0]) * y[k + 1] + longint'(model_taps[1]) * y[k] +
+            longint'(model_taps[2]) * y[k - 1] + longint'(model_taps[3]) * y[k - 2];
+      z[k] = int'(saturate((acc + 8) >>> 4, 9));
+      level[k] = decide(z[k] - model_h1 * (2 * previous_level - 3), model_thresh);
+      data[2*k +: 2] = gray(level[k]);
+      a = 2 * level[k] - 3;
+      a_before = 2 * previous_level - 3;
+      if (k > 0 || previous_valid)
+        e = e + longint'(z[k]) * a_before - longint'(previous_z) * a;
+      previous_level = level[k];
+      previous_z = z[k];
+    end
+    model_last_level[n[5:0]] = previous_level;
+    model_last_z[n[5:0]] = previous_z;
+    model_error[n[5:0]] = e;
+  endfunction
 
   // zero-input lane: the phase and the DFE are the only state that moves
   longint zero_phase;
@@ -474,6 +710,17 @@ module cdr_lane_tb;
   int soft_drain;
   bit core_check_on;
 
+  // outputs are registers and move only at a rising edge of their clock
+  realtime tile_change_time;
+
+  always @(sym_data or sym_count) begin
+    tile_change_time = $realtime;
+    #0.001;
+    if (core_check_on && tile_change_time != clk_rise_time)
+      mismatch($sformatf("tile output changes at %0.3f ns, off the clk edge at %0.3f ns", tile_change_time,
+                         clk_rise_time));
+  end
+
   always @(negedge clk) begin
     if (core_check_on)
       check_tile_output();
@@ -500,16 +747,23 @@ module cdr_lane_tb;
     if (count <= 4'd8 && (data >> (2 * count)) != 16'h0000)
       mismatch($sformatf("sym_data %h has bits above symbol %0d", data, count));
 
-    // rst_n is asserted asynchronously, so the output must clear before the next edge
-    killed = !rst_n || core_reset_seen || last_reset_edge >= captured;
+    // the output keeps its last word until the first edge after rst_n falls,
+    // and stays invalid until the lane can have loaded after the release
+    killed = last_reset_edge + release_edges >= captured;
     if (killed) begin
-      if (!invalid || data != 16'h0000)
+      if ((!invalid || data != 16'h0000) && last_reset_edge >= captured)
         mismatch($sformatf("output %0d/%h while the core reset clears the word", count, data));
+      else if (!invalid || data != 16'h0000)
+        mismatch($sformatf("output %0d/%h from a word captured %0d edges after rst_n rose, before the lane can load",
+                           count, data, captured - last_reset_edge));
       zero_started = 0;
+      model_started = 0;
       previous_invalid = 1;
       return;
     end
 
+    if (int'(tag.kind) != KIND_MODEL)
+      model_started = 0;
     case (int'(tag.kind))
       KIND_IDLE: begin
         if (!invalid || data != 16'h0000)
@@ -557,6 +811,26 @@ module cdr_lane_tb;
           if (soft_drain > TILE_LATENCY)
             mismatch($sformatf("word %0d output %0d/%h: more than %0d words differ before the lane goes idle",
                                tag.index, count, data, TILE_LATENCY));
+        end
+        zero_started = 0;
+      end
+      KIND_MODEL: begin
+        if (!model_started && invalid) begin
+          if (data != 16'h0000)
+            mismatch($sformatf("invalid word carries data %h", data));
+        end else begin
+          if (!model_started) begin
+            if (!previous_invalid)
+              mismatch("random words turn valid without an invalid word before them");
+            model_start(captured);
+            model_slots(captured);
+          end
+          model_slots(captured + 1);
+          model_decide(captured, expected_count, expected_data);
+          model_checked++;
+          if (count != expected_count || data != expected_data)
+            mismatch($sformatf("random word %0d of the run output %0d/%h, expected %0d/%h", captured - model_first,
+                               count, data, expected_count, expected_data));
         end
         zero_started = 0;
       end
@@ -921,8 +1195,8 @@ module cdr_lane_tb;
     poll_status("mixed traffic");
     read_all();
 
-    // test mode bypasses the reset synchronizers. No frame is sent in the two
-    // cycles after a release, so the check does not depend on their depth.
+    // test mode bypasses the reset synchronizers, so the node accepts a frame
+    // at the first ring edge after the release
     zero_tagging = 0;
     ring_write(ADDR_CTRL, 16'h0000);
     poll_status("LOOP_EN cleared");
@@ -935,7 +1209,7 @@ module cdr_lane_tb;
     #(4.0 * ring_period);
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
-    wait_ring(3);
+    ring_drive(write_frame(ADDR_THRESH, 16'h00a5), capture_edge);
     read_all();
     poll_status("a reset in test mode");
     write_all_random();
@@ -1213,6 +1487,66 @@ module cdr_lane_tb;
     read_all();
   endtask
 
+  // random words of a chosen range under random settings, checked against the
+  // lane reference. A zero range leaves u = -h1 * a(k-1), so its thresholds are
+  // put at and next to h1 and 3 * h1, where a slicer compare turns on one LSB.
+  task automatic run_random_input();
+    int ranges [7] = '{0, 1, 2, 4, 8, 16, 32};
+    int presets [8] = '{0, 700, 1535, 1536, 2047, -512, -513, -2048};
+    int trials;
+    int h1;
+    int threshold;
+    int preset;
+    longint capture_edge;
+
+    startup();
+    poll_status("the start-up");
+    drive_mode = MODE_SAMPLES;
+    trials = 100;
+    void'($value$plusargs("trials=%d", trials));
+    for (int trial = 0; trial < trials; trial++) begin
+      sample_range = ranges[trial % 7];
+      h1 = random_below(64) - 32;
+      if (sample_range == 0 && random_below(3) != 2)
+        threshold = (random_below(2) == 0 ? 3 : 1) * (h1 < 0 ? -h1 : h1) + random_below(3) - 1;
+      else
+        threshold = random_below(2) == 0 ? random_below(64) : random_below(256);
+      if (threshold < 0)
+        threshold = 0;
+      preset = random_below(2) == 0 ? int'(random32() % 4096) - 2048 : presets[random_below(8)];
+      if (verbose)
+        $display("%0.3f ns: random input in +-%0d, h1 %0d, threshold %0d, preset %0d", $realtime, sample_range, h1,
+                 threshold, preset);
+
+      // the lane runs on past the last checked word until LOOP_EN clears
+      if (reg_model[0][0]) begin
+        model_tagging = 0;
+        ring_write(ADDR_CTRL, 16'h0000);
+        poll_status("LOOP_EN cleared");
+      end
+      model_tagging = 1;
+      for (int a = 1; a < 4; a++)
+        ring_drive(write_frame(a, 16'(random32())), capture_edge);
+      // FFE3 stays 0, because its use depends on FFE_TAPS
+      ring_drive(write_frame(4, 16'h0000), capture_edge);
+      ring_drive(write_frame(5, 16'(h1)), capture_edge);
+      ring_drive(write_frame(ADDR_THRESH, 16'(threshold)), capture_edge);
+      ring_drive(write_frame(7, 16'(preset)), capture_edge);
+      ring_drive(write_frame(ADDR_CTRL, {4'h0, 8'(random32()), 4'h1}), capture_edge);
+      ring_idle();
+      poll_status("the settings");
+      wait_clk(200);
+    end
+    model_tagging = 0;
+    ring_write(ADDR_CTRL, 16'h0000);
+    poll_status("LOOP_EN cleared");
+    drive_mode = MODE_ZERO;
+    read_all();
+    $display("%0d random words checked in %0d runs", model_checked, trials);
+    if (model_checked < 150 * trials)
+      mismatch("too few random words were valid");
+  endtask
+
   task automatic run_resets();
     int transfer_cycles;
     int sweep;
@@ -1249,7 +1583,15 @@ module cdr_lane_tb;
     ring_check_on = 0;
     core_check_on = 0;
     core_reset_seen = 0;
+    ring_reset_seen = 0;
     last_reset_edge = -1000;
+    release_edges = 4;
+    model_started = 0;
+    model_checked = 0;
+    model_tagging = 0;
+    sample_range = 0;
+    clk_rise_time = 0.0;
+    ring_rise_time = 0.0;
     drive_mode = MODE_ZERO;
     zero_tagging = 0;
     idle_tagging = 0;
@@ -1267,8 +1609,10 @@ module cdr_lane_tb;
     ring_expected = '0;
     ring_expected_accept = 0;
     ring_expected_status = 0;
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < 64; i++) begin
       tags[i] = '0;
+      words[i] = '0;
+    end
     reset_register_model();
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1287,6 +1631,7 @@ module cdr_lane_tb;
       "lock": watchdog_us = 90.0;
       "jitter0": watchdog_us = 60.0;
       "resets": watchdog_us = 700.0;
+      "random_input": watchdog_us = 200.0;
       default: watchdog_us = 40.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1309,6 +1654,7 @@ module cdr_lane_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "resets": run_resets();
+      "random_input": run_random_input();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();
