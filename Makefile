@@ -35,12 +35,12 @@ $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: $(TOP_RTL) tb/alkaid_cdr_tb_pkg.sv tb/alka
 sim-cdr_lane: $(SIM_DIR)/cdr_lane/Vcdr_lane_tb
 	@for t in $(or $(TEST),$(TILE_TESTS)); do \
 	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/cdr_lane.$$t.log 2>&1; \
-	  echo "cdr_lane $$t: $$(tail -1 $(SIM_DIR)/cdr_lane.$$t.log)"; done
+	  echo "cdr_lane $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/cdr_lane.$$t.log | tail -1)"; done
 
 sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
 	@for t in $(or $(TEST),$(TOP_TESTS)); do \
 	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$t.log 2>&1; \
-	  echo "alkaid_cdr $$t: $$(tail -1 $(SIM_DIR)/alkaid_cdr.$$t.log)"; done
+	  echo "alkaid_cdr $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/alkaid_cdr.$$t.log | tail -1)"; done
 
 $(SIM_DIR)/cdr_lane/Vcdr_lane_tb $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: | $(SIM_DIR)
 $(SIM_DIR):

@@ -364,7 +364,8 @@ value for a read, and sets ``taken``. A valid frame with ``taken = 0`` and
 ``hops > 0`` leaves with ``hops - 1``. A taken frame and an invalid frame pass
 unchanged. A read of an unmapped address returns 0 and a write to it is
 ignored; the frame is marked taken in both cases. While a node's ring domain
-is in reset its output frame is invalid and input frames are discarded. The
+is in reset every field of its output frame is 0, so the frame is invalid, and
+input frames are discarded. The
 first frame that a node accepts after ``ring_rst_n`` rises is the one present
 at the third rising edge of ``ring_clk`` after the rise.
 
