@@ -42,6 +42,35 @@ sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
 	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$t.log 2>&1; \
 	  echo "alkaid_cdr $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/alkaid_cdr.$$t.log | tail -1)"; done
 
+# the benches on faulty copies of the RTL, since no mutant run can stand in
+# while runs fail on requirement 8
+.PHONY: bench-bad four-state four-state-bad loop-latency loop-latency-bad
+bench-bad:
+	scripts/bench_bad.sh
+
+# four-state reset and loop latency checks in Icarus, the -bad targets pass
+# only when the check fails on its faulty copy of the RTL
+four-state:
+	scripts/four_state.sh
+
+four-state-bad:
+	scripts/four_state.sh --bad
+
+loop-latency:
+	scripts/loop_latency.sh
+
+loop-latency-bad:
+	scripts/loop_latency.sh --bad
+
+# scan shift through every chain of the gate netlists (TILE_DB, TOP_DB,
+# SCAN_LEVEL); the -bad target passes only when faulty tiles fail
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	scripts/scan_shift.sh $(or $(SCAN_LEVEL),all)
+
+scan-shift-bad:
+	scripts/scan_shift.sh --bad
+
 $(SIM_DIR)/cdr_lane/Vcdr_lane_tb $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: | $(SIM_DIR)
 $(SIM_DIR):
 	mkdir -p $@
@@ -49,3 +78,35 @@ $(SIM_DIR):
 # continuous integration
 test:
 	scripts/test.sh
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+views: alkaid_cdr-views
+	for level in cdr_lane alkaid_cdr; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+
+# both levels from the sources to GDS, the sign-off command and the
+# project's own checks; hours, outside CI
+signoff: views
+	scripts/signoff.sh
+
+# flat timing and physical figures of the routed levels
+.PHONY: flat-timing flat-timing-bad physical-figures physical-figures-bad
+flat-timing:
+	scripts/flat_timing.sh
+
+physical-figures:
+	$(OPENROAD) -no_init -exit scripts/physical_figures.tcl
+
+# both checks must fail on faulty copies of their inputs
+flat-timing-bad:
+	tests/cases/flat_timing_bad/run.sh
+
+physical-figures-bad:
+	tests/cases/physical_figures_bad/run.sh

@@ -13,7 +13,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # drivers and loads
 # The drivers are RVT cells. The database step after synthesis reads no RVT
 # Liberty, so there they are left out; every later stage and sign-off has it.
-if {[llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]]} {
+# The abstract views are written without them, because write_timing_model
+# would count the clock port's driver into every arc.
+if {[llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]] && ![info exists ::abstract_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }

@@ -15,9 +15,13 @@ if {[info exists ::env(CDR_LANE_VIEWS)]} {
 } else {
   set tile_views $project_dir/build/cdr_lane/views
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
-read_liberty $tile_views/cdr_lane_[dict get {SS slow TT typical FF fast} $corner].lib
-read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+foreach library_corner [expr {[info exists corners] ? $corners : [list $corner]}] {
+  set role [dict get {SS slow TT typical FF fast} $library_corner]
+  set corner_flag [expr {[info exists corners] ? [list -corner $role] : {}}]
+  read_liberty {*}$corner_flag $platform_dir/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$corner_flag $tile_views/cdr_lane_$role.lib
+  read_liberty {*}$corner_flag [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${library_corner}_nldm_2*.lib*]
+}
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
@@ -237,6 +241,33 @@ set m9_vdd_x [expr {$bump_first_x - 5.0}]
 # column order.
 set scan_chains {}
 
+# clock trees
+# The clk trunk runs 2.7 um under the tile row, in the rows between the SRAMs'
+# keep-out and the tiles, with BUFx12 at every hop of half a lane pitch
+# (64.6 um of M6, about 22 ps a hop at the slow corner). The trees under the
+# taps and the ring_clk tree are built by the tree builder.
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_depth 2.7
+set clock_root_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 10
+
 # placement
 set place_density 0.6
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+# routing
+# Over the tiles only M6 and M7 are free, and the strips' pin access needs
+# M2, so those keep some room for the detailed router.
+set route_adjustments {M2 0.5 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# fill
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# The RVT buffers are read only as the SDC's port drivers.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* *_ASAP7_75t_R}

@@ -164,6 +164,31 @@ for {set slot 0} {$slot < 8} {incr slot} {
     [list $west $slot_south [expr {$west + $slot_width}] $slot_north]]
 }
 
+# clock tree
+# About 2,400 clk flops in clusters of up to 20 within 30 um. With M5 wires
+# and BUFx12 at the root, the tree's insertion stays near the 250 ps share
+# of the tile in the specification's clock budget.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10
+
+# routing
+# Pin access on ASAP7 uses M2 around every cell, so global routing leaves
+# half of its tracks to the detailed router, and a fifth above.
+set route_adjustments {M2 0.5 M3 0.2 M4 0.2 M5 0.2}
+
+# fill
+# Each gap takes fill of its neighbours' implant, so both flavours are given.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
 # placement
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The project's test command: model self-checks, the benches under sign-off,
-# the tile flow through placement with its checks, and the early sign-off runs.
+# the four-state and loop latency checks, each also on its faulty input, the
+# tile flow through placement with its checks, and the early sign-off runs.
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 mkdir -p build/ci
@@ -24,6 +25,11 @@ step() {
 step model make model-check
 step tile_bench signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/ci/signoff_cdr_lane
 step top_bench signoff run signoff/alkaid_cdr.toml --only lock,design,bench --out build/ci/signoff_alkaid_cdr
+step bench_bad make bench-bad
+step four_state make four-state
+step four_state_bad make four-state-bad
+step loop_latency make loop-latency
+step loop_latency_bad make loop-latency-bad
 step tile_flow scripts/ci_flow.sh
 step top_early make -f flow/Makefile.flow alkaid_cdr-signoff-early-synth
 

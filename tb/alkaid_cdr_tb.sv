@@ -67,12 +67,28 @@ module alkaid_cdr_tb;
   frame_t ring_in = '0;
   frame_t ring_out;
   logic [3:0] scan_out;
+  logic test_mode = 1'b0;
+
+  // writes of the resets and test_mode from the steps class are not seen by
+  // the simulator as those of a timed process, so logic that reads them
+  // without a clock (the reset bypass in test mode) would miss a change. The
+  // class fires levels_changed after each write and the ports follow here.
+  event levels_changed;
+  logic dut_rst_n = 1'b0;
+  logic dut_ring_rst_n = 1'b0;
+  logic dut_test_mode = 1'b0;
+
+  always @(levels_changed) begin
+    dut_rst_n = rst_n;
+    dut_ring_rst_n = ring_rst_n;
+    dut_test_mode = test_mode;
+  end
 
   alkaid_cdr dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dut_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(dut_ring_rst_n),
     .adc_data(adc_data),
     .pcs_data(pcs_data),
     .pcs_valid(pcs_valid),
@@ -89,7 +105,7 @@ module alkaid_cdr_tb;
     .ring_out_addr(ring_out.addr),
     .ring_out_data(ring_out.data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(dut_test_mode),
     .scan_in(4'b0000),
     .scan_out(scan_out)
   );
@@ -559,6 +575,7 @@ module alkaid_cdr_tb;
 
     task automatic core_reset_assert();
       rst_n = 1'b0;
+      -> levels_changed;
       skip_pcs = 1'b1;
       for (int k = 0; k < LANES; k++) begin
         reset_lane(k);
@@ -646,6 +663,7 @@ module alkaid_cdr_tb;
     task automatic ring_reset_assert();
       int cycles [$];
       ring_rst_n = 1'b0;
+      -> levels_changed;
       accept_from = 1 << 30;
       // the flops clear at the next ring edge, so a frame due before it may still show
       foreach (expected[r])
@@ -669,10 +687,12 @@ module alkaid_cdr_tb;
         ready_now[k] = 1'b0;
     endtask
 
-    // the first frame accepted is the one at the third rising edge after release
+    // the first frame accepted is the one at the third rising edge after release,
+    // or at the first in test mode, where the synchronizers pass the reset through
     task automatic ring_reset_release();
       ring_rst_n = 1'b1;
-      accept_from = rcyc + 3;
+      -> levels_changed;
+      accept_from = rcyc + (test_mode ? 1 : 3);
     endtask
 
     function automatic bit expect_active(int lane);
@@ -837,6 +857,7 @@ module alkaid_cdr_tb;
       end
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
+      -> levels_changed;
       ring_cycles(3);
       ring_checking = 1'b1;
       check_pcs = 1'b1;
@@ -846,6 +867,7 @@ module alkaid_cdr_tb;
       ring_reset_release();
       #(clk_period * 3.3);
       rst_n = 1'b1;
+      -> levels_changed;
       wait_transfers(8'hff);
       for (int k = 0; k < LANES; k++)
         lane_loaded[k] = 1'b1;
@@ -1561,6 +1583,7 @@ module alkaid_cdr_tb;
       @(posedge ring_clk);
       #(ring_period * away_from_edges(10, 40));
       rst_n = 1'b1;
+      -> levels_changed;
     endtask
 
     // the release falls early in a ring cycle, so the next three frames meet edges 1, 2 and 3
@@ -1677,6 +1700,63 @@ module alkaid_cdr_tb;
       configure(8'hff, cfgs);
       resume_traffic(8'hff);
       clk_cycles(400);
+
+      // core reset in test mode, in mid-traffic
+      $display("%.1f ns: core reset in test mode", $realtime);
+      @(negedge clk);
+      test_mode = 1'b1;
+      -> levels_changed;
+      ring_burst(40, 1'b1);
+      clk_cycles($urandom_range(120, 20));
+      core_reset_assert();
+      zero_lanes(8'hff);
+      ring_cycles(3);
+      expect_tile_status(8'hff, 16'h0003, "during a core reset in test mode");
+      cap_status_all(8'hff, status);
+      for (int k = 0; k < LANES; k++)
+        expect_status(k, status[k], 16'h0010, 16'h007f, "during a core reset in test mode");
+      ring_drain();
+      release_core_reset();
+      restart_lanes_after_core_reset();
+      read_back_tiles(8'hff);
+      resume_traffic(8'hff);
+      clk_cycles(300);
+
+      // ring reset in test mode: frames at the first ring edges after the release are taken
+      $display("%.1f ns: ring reset in test mode", $realtime);
+      ring_burst(40, 1'b1);
+      ring_cycles($urandom_range(30, 5));
+      @(posedge ring_clk);
+      #(ring_period * away_from_edges(10, 90));
+      ring_reset_assert();
+      clk_cycles(150);
+      ring_drain();
+      zero_lanes(8'hff);
+      release_ring_reset();
+      first = rcyc + 1;
+      ids = {};
+      ids.push_back(ring_post(1'b1, capture_node(0), CAP_CTRL, 16'h0002, first));
+      ids.push_back(ring_post(1'b1, tile_node(5), REG_DFE, 16'h0009, first));
+      ids.push_back(ring_post(1'b0, capture_node(0), CAP_CTRL, 16'h0, first));
+      foreach (ids[i])
+        ring_wait(ids[i]);
+      if (lost.exists(ids[0]) || lost.exists(ids[1]) || lost.exists(ids[2]))
+        fail("frames at the first three ring edges after a ring reset in test mode: the bench lost track of them");
+      if (results[ids[2]].data !== 16'h0002)
+        fail($sformatf("lane 0 CAP_CTRL reads %h after a write at the first ring edge after a ring reset in test mode, expected 0002",
+                       results[ids[2]].data));
+      stop_lanes_after_ring_reset();
+      read_back_tiles(8'hff);
+      expect_tile_status(8'hff, 16'h0000, "after the ring reset in test mode");
+      for (int k = 0; k < LANES; k++)
+        random_cfg(cfgs[k], 1'b1, 1'b0);
+      configure(8'hff, cfgs);
+      resume_traffic(8'hff);
+      clk_cycles(300);
+      @(negedge clk);
+      test_mode = 1'b0;
+      -> levels_changed;
+      clk_cycles(100);
     endtask
 
     task automatic run_reset_min();
@@ -1706,6 +1786,7 @@ module alkaid_cdr_tb;
               #(core_reset_min);
               prepare_restart();
               rst_n = 1'b1;
+              -> levels_changed;
             end
           end
           begin

@@ -10,14 +10,24 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 
-# Liberty of one corner in the flavours that synthesis used
-# LVT comes first. Only the slow corner is read unless the stage names another.
+# Liberty in the flavours that synthesis used
+# LVT comes first. Only the slow corner is read unless the stage names
+# another, or sets corners for repair at the slow and the fast corner.
 if {![info exists corner]} {
   set corner SS
 }
-foreach flavour {LVT SLVT} {
-  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
+if {[info exists corners]} {
+  define_corners {*}[lmap name $corners {dict get {SS slow TT typical FF fast} $name}]
+}
+foreach library_corner [expr {[info exists corners] ? $corners : [list $corner]}] {
+  set corner_flag {}
+  if {[info exists corners]} {
+    set corner_flag [list -corner [dict get {SS slow TT typical FF fast} $library_corner]]
+  }
+  foreach flavour {LVT SLVT} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${library_corner}_nldm_2*.lib*]] {
+      read_liberty {*}$corner_flag $lib
+    }
   }
 }
 

@@ -18,6 +18,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_clock_layer
 
+# port buffers
+# Every port that switches gets its own buffer next to the pin, so that the
+# level above sees one known load and driver. The top buffers its ports
+# before it stitches its chains, the tile here.
+if {[info exists port_buffer_cell]} {
+  buffer_ports -buffer_cell $port_buffer_cell
+}
+
 # electrical repair and legalization
 # The chains were stitched in the global placement session, whose timer
 # can't follow those edits, so repair starts from a fresh read.

@@ -1,0 +1,38 @@
+#!/bin/bash
+# Sign-off of both levels on the routed databases, then the project's own
+# checks. Every step runs, and the summary lists each step's result.
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/signoff_logs
+failed=0
+results=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
+    results+=("$name: passed")
+  else
+    failed=$((failed + 1))
+    results+=("$name: FAILED, see build/signoff_logs/$name.log")
+  fi
+  tail -3 "build/signoff_logs/$name.log"
+}
+
+step signoff_cdr_lane signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane
+step signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml --out build/signoff/alkaid_cdr
+step four_state make four-state
+step four_state_bad make four-state-bad
+step loop_latency make loop-latency
+step loop_latency_bad make loop-latency-bad
+step scan_shift make scan-shift
+step scan_shift_bad make scan-shift-bad
+step flat_timing make flat-timing
+step flat_timing_bad make flat-timing-bad
+step physical_figures make physical-figures
+step physical_figures_bad make physical-figures-bad
+
+printf '%s\n' "${results[@]}"
+echo "$failed steps failed"
+[ "$failed" -eq 0 ]
