@@ -245,14 +245,22 @@ set scan_chains {}
 # The clk trunk runs 2.7 um under the tile row, in the rows between the SRAMs'
 # keep-out and the tiles, with BUFx12 at every hop of half a lane pitch
 # (64.6 um of M6, about 22 ps a hop at the slow corner). The trees under the
-# taps and the ring_clk tree are built by the tree builder.
+# taps and the ring_clk tree are built by the tree builder. BUFx4 in a chain
+# delays the registers to the tiles' latency.
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_depth 2.7
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set hold_margin 10
+
+# The first tree left 1,544 hold misses, worst -123 ps, at ring-node frame
+# registers and scan inputs, where ring_clk arrives up to 250 ps apart along
+# the die. Repair stopped at the usual 20% with 4,477 buffers, so it may add
+# as many buffers as the top has cells.
+set hold_buffer_percent 100
 
 # placement
 set place_density 0.6

@@ -2,24 +2,23 @@
 # stage after the database is read.
 
 # outline
-# Synthesis at FFE_TAPS = 3 gives 4,643 um2 of cells. Scan flops, repair
-# buffers and the clock tree add 8 to 24% up to routing, so 20% is allowed:
-# 5,572 um2 of routed cells and 37 um2 of taps, which at 58% need a core of
-# 9,670 um2.
+# Derived from the first routed tile, which held 4,862 um2 of cells (without
+# fill and taps) and 36.5 um2 of taps. At the specification's 58% that needs
+# a core of 8,446 um2.
 #
 # The shape follows from the top, whose 7:1 die holds the eight tiles in
 # one row over a 49.68 um south strip and under a north strip of about
 # 12 um. A tile of width W then gives a die 8 W + 89.4 um long and leaves
 # 1.143 W - 51 um of height for the tile. Solving for the core area gives a
-# core of 116.8 x 82.7 um. On whole steps of the top's 0.432 x 2.16 um
-# placement grid, with a 1.08 um pin margin on every side, the die is
-# 119.232 x 86.4 um and the core 117.072 x 84.24 um (9,862 um2, so 56.9%
-# when routed as estimated).
+# die 113.1 um wide and 78.3 um high. On whole steps of the top's
+# 0.432 x 2.16 um placement grid, with a 1.08 um pin margin on every side,
+# the die is 113.184 x 77.76 um and the core 111.024 x 75.6 um (8,393 um2,
+# so 58.3% at the first routed tile's area).
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set core_margin 1.08
-set die_width 119.232
-set die_height 86.4
+set die_width 113.184
+set die_height 77.76
 set core_box [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 set utilization_target 0.58
@@ -144,14 +143,14 @@ set scan_column_width 3.5
 # The phase accumulator and loop filter settle on the slots' north side,
 # between the detector that feeds them and the slots that take their phases.
 #
-# Each slot needs about 300 um2 with the 20% growth, so a region of
-# 12.096 x 43.2 um holds it at 57%. Regions are fences for other cells, so
-# 1.62 um channels between them carry the interpolator's own window logic
-# and repair buffers, and the centre channel takes the rest, 9 um.
-set slot_width 12.096
+# Each slot needs about 300 um2 when routed, so a region of 11.664 x 45.36 um
+# holds it at 57%. Regions are fences for other cells, so 1.62 um channels
+# between them carry the interpolator's own window logic and repair buffers,
+# and the centre channel takes the rest, 6.4 um.
+set slot_width 11.664
 set slot_channel 1.62
 set slot_south 4.32
-set slot_north 47.52
+set slot_north 49.68
 set unit_regions {}
 for {set slot 0} {$slot < 8} {incr slot} {
   set step [expr {$slot_width + $slot_channel}]
@@ -190,5 +189,5 @@ foreach flavour {L SL} {
 
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_L
-set place_density 0.62
+set place_density 0.66
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

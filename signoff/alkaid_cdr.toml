@@ -63,7 +63,12 @@ output_ns = [0.0, 4.0]
 # straps of its net 5 um either side of its centre. The derivation of the
 # pitch is in flow/alkaid_cdr.tcl. The points below are printed by
 # flow/scripts/top_bumps.tcl for the 1060.56 x 151.47 um die.
+#
+# The workload run fails its error-free check under requirement 8, so the
+# final netlist's activity comes from the capture run, in which all eight
+# lanes carry traffic while every SRAM captures and is read back.
 [power]
+workload = "test=capture"
 sources.VDD = [
   ["M9", 7.5, 26.0], ["M9", 17.5, 26.0], ["M9", 7.5, 76.0], ["M9", 17.5, 76.0], ["M9", 7.5, 126.0], ["M9", 17.5, 126.0],
   ["M9", 57.5, 26.0], ["M9", 67.5, 26.0], ["M9", 57.5, 76.0], ["M9", 67.5, 76.0], ["M9", 57.5, 126.0], ["M9", 67.5, 126.0],

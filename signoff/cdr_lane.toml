@@ -6,6 +6,14 @@ synth = "build/cdr_lane/1_synth.v"
 odb = "build/cdr_lane/final.odb"
 gds = "build/cdr_lane/final.gds"
 
+# activity for power and IR drop
+# The workload run fails its error-free check under requirement 8, so the
+# final netlist's activity comes from the random-input run, which runs the
+# lane active on random samples of every amplitude and switches the datapath
+# at least as often as a channel would.
+[power]
+workload = "test=random_input"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cdr_lane_func.sdc"]

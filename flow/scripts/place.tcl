@@ -26,6 +26,14 @@ if {[info exists port_buffer_cell]} {
   buffer_ports -buffer_cell $port_buffer_cell
 }
 
+# tie cells
+# Constants that cross into the kept modules (the eight interpolator slots
+# share one) leave a tie cell with a hundred loads across the tile. Each
+# load gets a tie of its own next to it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1.0 $tie
+}
+
 # electrical repair and legalization
 # The chains were stitched in the global placement session, whose timer
 # can't follow those edits, so repair starts from a fresh read.

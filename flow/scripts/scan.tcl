@@ -52,6 +52,11 @@ proc cone_flops {net depth} {
   if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
     return [list [$driver getName]]
   }
+  # A hardened block's outputs come from its own registers, whose clock the
+  # block's timing view gives, so the search stops there.
+  if {[[$driver getMaster] isBlock]} {
+    return {}
+  }
   if {$depth == 0} {
     return {}
   }

@@ -126,6 +126,136 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# registers balanced to the tiles
+# The tree builder balances the lane's registers against the tile's clock
+# pin plus the view's clock-tree path delay, but only roughly. A chain of
+# buffers ahead of the earlier side, the tile's branch or the registers'
+# branches with their clock gates and the SRAMs on their leaves, is grown
+# one buffer at a time until the two means at the slow corner are within
+# half a buffer.
+
+# Mean slow-corner latency of the clock pins that match, in ps.
+proc mean_latency {clock pattern exclude} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set name [get_full_name $pin]
+    if {[string match $pattern $name] && ![string match $exclude $name]} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock pin of $clock matches $pattern"
+  }
+  return [expr {1e12 * $sum / $count}]
+}
+
+# The net where the path from the root to the pin branches off, and its other
+# loads. Delaying those loads delays everything but the pin's own branch.
+proc branch_point {root_net pin} {
+  set iterm $pin
+  while {1} {
+    set net [$iterm getNet]
+    set others {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && $load ne $iterm} {
+        lappend others $load
+      }
+    }
+    if {[llength $others] > 0 || $net eq $root_net} {
+      return [list $net $others]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[[$pin getInst] getName] is not reached from [$root_net getName]"
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+# Adds a buffer ahead of the loads of each group {net loads}, one round at a
+# time, until the early pins are no more than half a round before the late.
+proc delay_loads {label clock groups early late} {
+  global block clock_delay_buffer
+  set master [[ord::get_db] findMaster $clock_delay_buffer]
+  set early_latency [mean_latency $clock {*}$early]
+  set late_latency [mean_latency $clock {*}$late]
+  set rounds 0
+  set step 0.0
+  while {$late_latency - $early_latency > $step / 2.0} {
+    set next_groups {}
+    foreach group $groups {
+      lassign $group input_net loads
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      set name clock_delay_${label}_[llength $next_groups]_$rounds
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $net
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+      lappend next_groups [list $net $loads]
+    }
+    set groups $next_groups
+    incr rounds
+    estimate_parasitics -placement
+    set before $early_latency
+    set early_latency [mean_latency $clock {*}$early]
+    set step [expr {$early_latency - $before}]
+    if {$step <= 0.0} {
+      error "a delay buffer on $label made its pins no later"
+    }
+  }
+  return $rounds
+}
+
+# The tiles' pins and the registers, each as a pattern and an exclusion.
+# Late registers delay each tile pin on its own net, late tiles delay the
+# registers' side where the first tile's path branches off.
+proc balance {label clock root_net tile_pins tiles registers} {
+  set tile_latency [mean_latency $clock {*}$tiles]
+  set register_latency [mean_latency $clock {*}$registers]
+  if {$register_latency < $tile_latency} {
+    lassign [branch_point $root_net [lindex $tile_pins 0]] net others
+    if {[llength $others] == 0} {
+      error "the registers of $label share the tile's branch to the end"
+    }
+    set rounds [delay_loads $label $clock [list [list $net $others]] $registers $tiles]
+    set delayed registers
+  } else {
+    set groups [lmap pin $tile_pins {list [$pin getNet] [list $pin]}]
+    set rounds [delay_loads $label $clock $groups $tiles $registers]
+    set delayed tiles
+  }
+  puts [format "balance %s: %d buffers ahead of the %s, registers %.1f ps, tiles %.1f ps" $label $rounds \
+    $delayed [mean_latency $clock {*}$registers] [mean_latency $clock {*}$tiles]]
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set tile_pin [[$block findInst "lanes\\\[$lane\\\].tile"] findITerm clk]
+  set tiles [list "lanes\\\[$lane\\\].tile/*" {}]
+  set registers [list "lanes\\\[$lane\\\].*" "lanes\\\[$lane\\\].tile/*"]
+  balance clk_$lane clk [$block findNet clock_tap_${lane}_net] [list $tile_pin] $tiles $registers
+}
+set ring_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cdr_lane"} {
+    lappend ring_tiles [$inst findITerm ring_clk]
+  }
+}
+set tiles [list "lanes\\\[*\\\].tile/*" {}]
+set registers [list * "lanes\\\[*\\\].tile/*"]
+balance ring_clk ring_clk [$block findNet ring_clk] $ring_tiles $tiles $registers
+detailed_placement
+
+read_constraints
+estimate_parasitics -placement
 report_clock_latency -clock clk
 report_clock_latency -clock ring_clk
 report_clock_skew
@@ -133,7 +263,7 @@ report_clock_skew
 # repair at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose
