@@ -20,7 +20,7 @@ a 10% derate in every timing run.
 Placement
 =========
 
-The macro is 1,043.28 x 149.04 um and must sit between the AFE on its south
+The macro is 994.896 x 142.02 um and must sit between the AFE on its south
 side and the PCS on its north side. ``adc_data`` enters on the south edge,
 each lane's 48 bits under its own tile, and ``pcs_data`` and ``pcs_valid``
 leave on the north edge over the same tile. The ring enters on the west

@@ -623,27 +623,32 @@ north in every lane.
      - Size
      - Derivation
    * - tile core
-     - 117.072 x 84.24 um (9,862 um2)
-     - 4,643 um2 of synthesized cells at ``FFE_TAPS`` = 3, 20% growth to
-       routing and 37 um2 of taps at 58% utilization, shaped to the top's
-       row and snapped to the top's 0.432 x 2.16 um placement steps
+     - 111.024 x 75.6 um (8,393 um2)
+     - the first routed tile's 4,862 um2 of cells and 36.5 um2 of taps at
+       58% utilization (8,446 um2), shaped to the top's row and snapped to
+       the top's 0.432 x 2.16 um placement steps
    * - tile outline
-     - 119.232 x 86.4 um
+     - 113.184 x 77.76 um
      - core and a 1.08 um pin margin
    * - lane pitch
-     - 129.168 um
+     - 123.12 um
      - tile width and a plain channel of 9.936 um (10 um rounded down to
        the placement step)
    * - die
-     - 1,043.28 x 149.04 um (155,490 um2, 7.00:1)
+     - 994.896 x 142.02 um (141,295 um2, 7.005:1)
      - two end channels, seven lane pitches and one tile; the height is the
        width over 7 in whole rows
    * - south strip
      - 47.52 um inside the core
      - SRAM height 42 um and a 4 um gap, rounded up to the step
    * - north strip
-     - 10.8 um
+     - 12.42 um
      - what remains above the tile row
+
+The shape follows from the top. A tile of width W gives a die 8 W + 89.4 um
+long, and the 7:1 ratio then leaves 1.143 W - 51 um of height for the tile
+between the south strip and a north strip of about 12 um. The core area of
+8,446 um2 gives W = 113.1 um.
 
 Each lane's SRAM (16.72 x 42 um) sits at the east end of its lane, flush with
 the core's south edge, placed R0 so that its M4 pins face the lane's capture
@@ -696,8 +701,8 @@ the strips and channels have M1 and M2 rails and M5 straps of their own.
 The static drop limit of 3% per rail is shared as 1% in the tile and 2% at
 the top, with each SRAM taken as 3 mW. The SoC's bumps over the macro are
 16 um pads with VDD and VSS columns alternating every 25 um and rows at
-y = 26, 76 and 126 um, so each rail's bumps are 50 um apart in both
-directions. Each pad feeds the two M9 straps of its net under it.
+y = 21, 71 and 121 um, centred on the die's height, so each rail's bumps are
+50 um apart in both directions. Each pad feeds the two M9 straps of its net under it.
 
 Clocks
 ======

@@ -23,8 +23,8 @@ step() {
 }
 
 step model make model-check
-step tile_bench signoff run signoff/cdr_lane.toml --only lock,design,bench --out build/ci/signoff_cdr_lane
-step top_bench signoff run signoff/alkaid_cdr.toml --only lock,design,bench --out build/ci/signoff_alkaid_cdr
+step tile_bench signoff run signoff/cdr_lane.toml --only lock,design,bench,coverage --out build/ci/signoff_cdr_lane
+step top_bench signoff run signoff/alkaid_cdr.toml --only lock,design,bench,coverage --out build/ci/signoff_alkaid_cdr
 step bench_bad make bench-bad
 step four_state make four-state
 step four_state_bad make four-state-bad

@@ -58,11 +58,11 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # The SoC's bumps lie over the macro as 16 um pads, VDD and VSS columns
-# taking turns every 25 um from x = 12.5 um, in rows at y = 26, 76 and 126 um,
+# taking turns every 25 um from x = 12.5 um, in rows at y = 21, 71 and 121 um,
 # so each rail's bumps are 50 um apart both ways. Each pad feeds the two M9
 # straps of its net 5 um either side of its centre. The derivation of the
 # pitch is in flow/alkaid_cdr.tcl. The points below are printed by
-# flow/scripts/top_bumps.tcl for the 1060.56 x 151.47 um die.
+# flow/scripts/top_bumps.tcl for the 994.896 x 142.02 um die.
 #
 # The workload run fails its error-free check under requirement 8, so the
 # final netlist's activity comes from the capture run, in which all eight
@@ -70,50 +70,47 @@ output_ns = [0.0, 4.0]
 [power]
 workload = "test=capture"
 sources.VDD = [
-  ["M9", 7.5, 26.0], ["M9", 17.5, 26.0], ["M9", 7.5, 76.0], ["M9", 17.5, 76.0], ["M9", 7.5, 126.0], ["M9", 17.5, 126.0],
-  ["M9", 57.5, 26.0], ["M9", 67.5, 26.0], ["M9", 57.5, 76.0], ["M9", 67.5, 76.0], ["M9", 57.5, 126.0], ["M9", 67.5, 126.0],
-  ["M9", 107.5, 26.0], ["M9", 117.5, 26.0], ["M9", 107.5, 76.0], ["M9", 117.5, 76.0], ["M9", 107.5, 126.0], ["M9", 117.5, 126.0],
-  ["M9", 157.5, 26.0], ["M9", 167.5, 26.0], ["M9", 157.5, 76.0], ["M9", 167.5, 76.0], ["M9", 157.5, 126.0], ["M9", 167.5, 126.0],
-  ["M9", 207.5, 26.0], ["M9", 217.5, 26.0], ["M9", 207.5, 76.0], ["M9", 217.5, 76.0], ["M9", 207.5, 126.0], ["M9", 217.5, 126.0],
-  ["M9", 257.5, 26.0], ["M9", 267.5, 26.0], ["M9", 257.5, 76.0], ["M9", 267.5, 76.0], ["M9", 257.5, 126.0], ["M9", 267.5, 126.0],
-  ["M9", 307.5, 26.0], ["M9", 317.5, 26.0], ["M9", 307.5, 76.0], ["M9", 317.5, 76.0], ["M9", 307.5, 126.0], ["M9", 317.5, 126.0],
-  ["M9", 357.5, 26.0], ["M9", 367.5, 26.0], ["M9", 357.5, 76.0], ["M9", 367.5, 76.0], ["M9", 357.5, 126.0], ["M9", 367.5, 126.0],
-  ["M9", 407.5, 26.0], ["M9", 417.5, 26.0], ["M9", 407.5, 76.0], ["M9", 417.5, 76.0], ["M9", 407.5, 126.0], ["M9", 417.5, 126.0],
-  ["M9", 457.5, 26.0], ["M9", 467.5, 26.0], ["M9", 457.5, 76.0], ["M9", 467.5, 76.0], ["M9", 457.5, 126.0], ["M9", 467.5, 126.0],
-  ["M9", 507.5, 26.0], ["M9", 517.5, 26.0], ["M9", 507.5, 76.0], ["M9", 517.5, 76.0], ["M9", 507.5, 126.0], ["M9", 517.5, 126.0],
-  ["M9", 557.5, 26.0], ["M9", 567.5, 26.0], ["M9", 557.5, 76.0], ["M9", 567.5, 76.0], ["M9", 557.5, 126.0], ["M9", 567.5, 126.0],
-  ["M9", 607.5, 26.0], ["M9", 617.5, 26.0], ["M9", 607.5, 76.0], ["M9", 617.5, 76.0], ["M9", 607.5, 126.0], ["M9", 617.5, 126.0],
-  ["M9", 657.5, 26.0], ["M9", 667.5, 26.0], ["M9", 657.5, 76.0], ["M9", 667.5, 76.0], ["M9", 657.5, 126.0], ["M9", 667.5, 126.0],
-  ["M9", 707.5, 26.0], ["M9", 717.5, 26.0], ["M9", 707.5, 76.0], ["M9", 717.5, 76.0], ["M9", 707.5, 126.0], ["M9", 717.5, 126.0],
-  ["M9", 757.5, 26.0], ["M9", 767.5, 26.0], ["M9", 757.5, 76.0], ["M9", 767.5, 76.0], ["M9", 757.5, 126.0], ["M9", 767.5, 126.0],
-  ["M9", 807.5, 26.0], ["M9", 817.5, 26.0], ["M9", 807.5, 76.0], ["M9", 817.5, 76.0], ["M9", 807.5, 126.0], ["M9", 817.5, 126.0],
-  ["M9", 857.5, 26.0], ["M9", 867.5, 26.0], ["M9", 857.5, 76.0], ["M9", 867.5, 76.0], ["M9", 857.5, 126.0], ["M9", 867.5, 126.0],
-  ["M9", 907.5, 26.0], ["M9", 917.5, 26.0], ["M9", 907.5, 76.0], ["M9", 917.5, 76.0], ["M9", 907.5, 126.0], ["M9", 917.5, 126.0],
-  ["M9", 957.5, 26.0], ["M9", 967.5, 26.0], ["M9", 957.5, 76.0], ["M9", 967.5, 76.0], ["M9", 957.5, 126.0], ["M9", 967.5, 126.0],
-  ["M9", 1007.5, 26.0], ["M9", 1017.5, 26.0], ["M9", 1007.5, 76.0], ["M9", 1017.5, 76.0], ["M9", 1007.5, 126.0], ["M9", 1017.5, 126.0],
+  ["M9", 7.5, 21.0], ["M9", 17.5, 21.0], ["M9", 7.5, 71.0], ["M9", 17.5, 71.0], ["M9", 7.5, 121.0], ["M9", 17.5, 121.0],
+  ["M9", 57.5, 21.0], ["M9", 67.5, 21.0], ["M9", 57.5, 71.0], ["M9", 67.5, 71.0], ["M9", 57.5, 121.0], ["M9", 67.5, 121.0],
+  ["M9", 107.5, 21.0], ["M9", 117.5, 21.0], ["M9", 107.5, 71.0], ["M9", 117.5, 71.0], ["M9", 107.5, 121.0], ["M9", 117.5, 121.0],
+  ["M9", 157.5, 21.0], ["M9", 167.5, 21.0], ["M9", 157.5, 71.0], ["M9", 167.5, 71.0], ["M9", 157.5, 121.0], ["M9", 167.5, 121.0],
+  ["M9", 207.5, 21.0], ["M9", 217.5, 21.0], ["M9", 207.5, 71.0], ["M9", 217.5, 71.0], ["M9", 207.5, 121.0], ["M9", 217.5, 121.0],
+  ["M9", 257.5, 21.0], ["M9", 267.5, 21.0], ["M9", 257.5, 71.0], ["M9", 267.5, 71.0], ["M9", 257.5, 121.0], ["M9", 267.5, 121.0],
+  ["M9", 307.5, 21.0], ["M9", 317.5, 21.0], ["M9", 307.5, 71.0], ["M9", 317.5, 71.0], ["M9", 307.5, 121.0], ["M9", 317.5, 121.0],
+  ["M9", 357.5, 21.0], ["M9", 367.5, 21.0], ["M9", 357.5, 71.0], ["M9", 367.5, 71.0], ["M9", 357.5, 121.0], ["M9", 367.5, 121.0],
+  ["M9", 407.5, 21.0], ["M9", 417.5, 21.0], ["M9", 407.5, 71.0], ["M9", 417.5, 71.0], ["M9", 407.5, 121.0], ["M9", 417.5, 121.0],
+  ["M9", 457.5, 21.0], ["M9", 467.5, 21.0], ["M9", 457.5, 71.0], ["M9", 467.5, 71.0], ["M9", 457.5, 121.0], ["M9", 467.5, 121.0],
+  ["M9", 507.5, 21.0], ["M9", 517.5, 21.0], ["M9", 507.5, 71.0], ["M9", 517.5, 71.0], ["M9", 507.5, 121.0], ["M9", 517.5, 121.0],
+  ["M9", 557.5, 21.0], ["M9", 567.5, 21.0], ["M9", 557.5, 71.0], ["M9", 567.5, 71.0], ["M9", 557.5, 121.0], ["M9", 567.5, 121.0],
+  ["M9", 607.5, 21.0], ["M9", 617.5, 21.0], ["M9", 607.5, 71.0], ["M9", 617.5, 71.0], ["M9", 607.5, 121.0], ["M9", 617.5, 121.0],
+  ["M9", 657.5, 21.0], ["M9", 667.5, 21.0], ["M9", 657.5, 71.0], ["M9", 667.5, 71.0], ["M9", 657.5, 121.0], ["M9", 667.5, 121.0],
+  ["M9", 707.5, 21.0], ["M9", 717.5, 21.0], ["M9", 707.5, 71.0], ["M9", 717.5, 71.0], ["M9", 707.5, 121.0], ["M9", 717.5, 121.0],
+  ["M9", 757.5, 21.0], ["M9", 767.5, 21.0], ["M9", 757.5, 71.0], ["M9", 767.5, 71.0], ["M9", 757.5, 121.0], ["M9", 767.5, 121.0],
+  ["M9", 807.5, 21.0], ["M9", 817.5, 21.0], ["M9", 807.5, 71.0], ["M9", 817.5, 71.0], ["M9", 807.5, 121.0], ["M9", 817.5, 121.0],
+  ["M9", 857.5, 21.0], ["M9", 867.5, 21.0], ["M9", 857.5, 71.0], ["M9", 867.5, 71.0], ["M9", 857.5, 121.0], ["M9", 867.5, 121.0],
+  ["M9", 907.5, 21.0], ["M9", 917.5, 21.0], ["M9", 907.5, 71.0], ["M9", 917.5, 71.0], ["M9", 907.5, 121.0], ["M9", 917.5, 121.0],
+  ["M9", 957.5, 21.0], ["M9", 967.5, 21.0], ["M9", 957.5, 71.0], ["M9", 967.5, 71.0], ["M9", 957.5, 121.0], ["M9", 967.5, 121.0],
 ]
 sources.VSS = [
-  ["M9", 32.5, 26.0], ["M9", 42.5, 26.0], ["M9", 32.5, 76.0], ["M9", 42.5, 76.0], ["M9", 32.5, 126.0], ["M9", 42.5, 126.0],
-  ["M9", 82.5, 26.0], ["M9", 92.5, 26.0], ["M9", 82.5, 76.0], ["M9", 92.5, 76.0], ["M9", 82.5, 126.0], ["M9", 92.5, 126.0],
-  ["M9", 132.5, 26.0], ["M9", 142.5, 26.0], ["M9", 132.5, 76.0], ["M9", 142.5, 76.0], ["M9", 132.5, 126.0], ["M9", 142.5, 126.0],
-  ["M9", 182.5, 26.0], ["M9", 192.5, 26.0], ["M9", 182.5, 76.0], ["M9", 192.5, 76.0], ["M9", 182.5, 126.0], ["M9", 192.5, 126.0],
-  ["M9", 232.5, 26.0], ["M9", 242.5, 26.0], ["M9", 232.5, 76.0], ["M9", 242.5, 76.0], ["M9", 232.5, 126.0], ["M9", 242.5, 126.0],
-  ["M9", 282.5, 26.0], ["M9", 292.5, 26.0], ["M9", 282.5, 76.0], ["M9", 292.5, 76.0], ["M9", 282.5, 126.0], ["M9", 292.5, 126.0],
-  ["M9", 332.5, 26.0], ["M9", 342.5, 26.0], ["M9", 332.5, 76.0], ["M9", 342.5, 76.0], ["M9", 332.5, 126.0], ["M9", 342.5, 126.0],
-  ["M9", 382.5, 26.0], ["M9", 392.5, 26.0], ["M9", 382.5, 76.0], ["M9", 392.5, 76.0], ["M9", 382.5, 126.0], ["M9", 392.5, 126.0],
-  ["M9", 432.5, 26.0], ["M9", 442.5, 26.0], ["M9", 432.5, 76.0], ["M9", 442.5, 76.0], ["M9", 432.5, 126.0], ["M9", 442.5, 126.0],
-  ["M9", 482.5, 26.0], ["M9", 492.5, 26.0], ["M9", 482.5, 76.0], ["M9", 492.5, 76.0], ["M9", 482.5, 126.0], ["M9", 492.5, 126.0],
-  ["M9", 532.5, 26.0], ["M9", 542.5, 26.0], ["M9", 532.5, 76.0], ["M9", 542.5, 76.0], ["M9", 532.5, 126.0], ["M9", 542.5, 126.0],
-  ["M9", 582.5, 26.0], ["M9", 592.5, 26.0], ["M9", 582.5, 76.0], ["M9", 592.5, 76.0], ["M9", 582.5, 126.0], ["M9", 592.5, 126.0],
-  ["M9", 632.5, 26.0], ["M9", 642.5, 26.0], ["M9", 632.5, 76.0], ["M9", 642.5, 76.0], ["M9", 632.5, 126.0], ["M9", 642.5, 126.0],
-  ["M9", 682.5, 26.0], ["M9", 692.5, 26.0], ["M9", 682.5, 76.0], ["M9", 692.5, 76.0], ["M9", 682.5, 126.0], ["M9", 692.5, 126.0],
-  ["M9", 732.5, 26.0], ["M9", 742.5, 26.0], ["M9", 732.5, 76.0], ["M9", 742.5, 76.0], ["M9", 732.5, 126.0], ["M9", 742.5, 126.0],
-  ["M9", 782.5, 26.0], ["M9", 792.5, 26.0], ["M9", 782.5, 76.0], ["M9", 792.5, 76.0], ["M9", 782.5, 126.0], ["M9", 792.5, 126.0],
-  ["M9", 832.5, 26.0], ["M9", 842.5, 26.0], ["M9", 832.5, 76.0], ["M9", 842.5, 76.0], ["M9", 832.5, 126.0], ["M9", 842.5, 126.0],
-  ["M9", 882.5, 26.0], ["M9", 892.5, 26.0], ["M9", 882.5, 76.0], ["M9", 892.5, 76.0], ["M9", 882.5, 126.0], ["M9", 892.5, 126.0],
-  ["M9", 932.5, 26.0], ["M9", 942.5, 26.0], ["M9", 932.5, 76.0], ["M9", 942.5, 76.0], ["M9", 932.5, 126.0], ["M9", 942.5, 126.0],
-  ["M9", 982.5, 26.0], ["M9", 992.5, 26.0], ["M9", 982.5, 76.0], ["M9", 992.5, 76.0], ["M9", 982.5, 126.0], ["M9", 992.5, 126.0],
-  ["M9", 1032.5, 26.0], ["M9", 1042.5, 26.0], ["M9", 1032.5, 76.0], ["M9", 1042.5, 76.0], ["M9", 1032.5, 126.0], ["M9", 1042.5, 126.0],
+  ["M9", 32.5, 21.0], ["M9", 42.5, 21.0], ["M9", 32.5, 71.0], ["M9", 42.5, 71.0], ["M9", 32.5, 121.0], ["M9", 42.5, 121.0],
+  ["M9", 82.5, 21.0], ["M9", 92.5, 21.0], ["M9", 82.5, 71.0], ["M9", 92.5, 71.0], ["M9", 82.5, 121.0], ["M9", 92.5, 121.0],
+  ["M9", 132.5, 21.0], ["M9", 142.5, 21.0], ["M9", 132.5, 71.0], ["M9", 142.5, 71.0], ["M9", 132.5, 121.0], ["M9", 142.5, 121.0],
+  ["M9", 182.5, 21.0], ["M9", 192.5, 21.0], ["M9", 182.5, 71.0], ["M9", 192.5, 71.0], ["M9", 182.5, 121.0], ["M9", 192.5, 121.0],
+  ["M9", 232.5, 21.0], ["M9", 242.5, 21.0], ["M9", 232.5, 71.0], ["M9", 242.5, 71.0], ["M9", 232.5, 121.0], ["M9", 242.5, 121.0],
+  ["M9", 282.5, 21.0], ["M9", 292.5, 21.0], ["M9", 282.5, 71.0], ["M9", 292.5, 71.0], ["M9", 282.5, 121.0], ["M9", 292.5, 121.0],
+  ["M9", 332.5, 21.0], ["M9", 342.5, 21.0], ["M9", 332.5, 71.0], ["M9", 342.5, 71.0], ["M9", 332.5, 121.0], ["M9", 342.5, 121.0],
+  ["M9", 382.5, 21.0], ["M9", 392.5, 21.0], ["M9", 382.5, 71.0], ["M9", 392.5, 71.0], ["M9", 382.5, 121.0], ["M9", 392.5, 121.0],
+  ["M9", 432.5, 21.0], ["M9", 442.5, 21.0], ["M9", 432.5, 71.0], ["M9", 442.5, 71.0], ["M9", 432.5, 121.0], ["M9", 442.5, 121.0],
+  ["M9", 482.5, 21.0], ["M9", 492.5, 21.0], ["M9", 482.5, 71.0], ["M9", 492.5, 71.0], ["M9", 482.5, 121.0], ["M9", 492.5, 121.0],
+  ["M9", 532.5, 21.0], ["M9", 542.5, 21.0], ["M9", 532.5, 71.0], ["M9", 542.5, 71.0], ["M9", 532.5, 121.0], ["M9", 542.5, 121.0],
+  ["M9", 582.5, 21.0], ["M9", 592.5, 21.0], ["M9", 582.5, 71.0], ["M9", 592.5, 71.0], ["M9", 582.5, 121.0], ["M9", 592.5, 121.0],
+  ["M9", 632.5, 21.0], ["M9", 642.5, 21.0], ["M9", 632.5, 71.0], ["M9", 642.5, 71.0], ["M9", 632.5, 121.0], ["M9", 642.5, 121.0],
+  ["M9", 682.5, 21.0], ["M9", 692.5, 21.0], ["M9", 682.5, 71.0], ["M9", 692.5, 71.0], ["M9", 682.5, 121.0], ["M9", 692.5, 121.0],
+  ["M9", 732.5, 21.0], ["M9", 742.5, 21.0], ["M9", 732.5, 71.0], ["M9", 742.5, 71.0], ["M9", 732.5, 121.0], ["M9", 742.5, 121.0],
+  ["M9", 782.5, 21.0], ["M9", 792.5, 21.0], ["M9", 782.5, 71.0], ["M9", 792.5, 71.0], ["M9", 782.5, 121.0], ["M9", 792.5, 121.0],
+  ["M9", 832.5, 21.0], ["M9", 842.5, 21.0], ["M9", 832.5, 71.0], ["M9", 842.5, 71.0], ["M9", 832.5, 121.0], ["M9", 842.5, 121.0],
+  ["M9", 882.5, 21.0], ["M9", 892.5, 21.0], ["M9", 882.5, 71.0], ["M9", 892.5, 71.0], ["M9", 882.5, 121.0], ["M9", 892.5, 121.0],
+  ["M9", 932.5, 21.0], ["M9", 942.5, 21.0], ["M9", 932.5, 71.0], ["M9", 942.5, 71.0], ["M9", 932.5, 121.0], ["M9", 942.5, 121.0],
 ]
 
 # The top's flops become scan flops after synthesis and are stitched into the
