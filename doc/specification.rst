@@ -710,10 +710,29 @@ Clocks
 ``clk`` enters at the middle of the south edge and ``ring_clk`` beside it.
 The insertion delay from the ``clk`` port to any register, through the
 hierarchy, is at most 595 ps: 300 ps from the pin to the tile pins, 250 ps
-inside a tile and 45 ps of margin. The top's registers are balanced to the
-tiles' internal latency. Port delays count from the mean clock arrival at
-the macro's registers, so the SoC's clock tree is balanced against the
-insertion delay that the integration notes give.
+inside a tile and 45 ps of margin. The same limit holds for ``ring_clk``.
+Port delays count from the mean clock arrival at the macro's registers, so
+the SoC's clock tree is balanced against the insertion delay that the
+integration notes give.
+
+At the top, ``clk`` is distributed by a binary tree of BUFx12 buffers that
+runs 2.7 um under the tile row, on M6 and M7. Every hop is half a lane pitch
+(61.56 um), so each of the eight taps, which sit at the tile centres, is
+seven equal hops from the root: four hops to the centre of each half, two to
+the centre of each pair of lanes and one to each lane. Under each tap the
+tree builder feeds the tile's clock pin and the lane's own registers, clock
+gates and SRAM, whose clock pin hangs on a leaf of the registers' tree.
+``ring_clk`` has one tree of its own from the port.
+
+The lane's registers are balanced to the tile's internal latency, which the
+tile's Liberty gives as its clock-tree path delay. A chain of BUFx4 buffers
+ahead of the earlier side, the tile's clock pin or the registers' branches,
+grows one buffer at a time until the two mean latencies at the slow corner
+differ by less than half a buffer. ``ring_clk`` is balanced the same way
+between the tiles and the top's ring nodes.
+
+Inside a tile the tree builder builds one tree for each clock from its port,
+with clusters of up to 20 registers within 30 um, on M4 and M5.
 
 Scan
 ====

@@ -109,10 +109,13 @@ set macro_halo 2.0
 set utilization_target 0.58
 
 # routing layers
-# Signals use M2 to M7, and M8 and M9 carry only the supplies.
+# Signals use M2 to M7, and M8 and M9 carry only the supplies. Clock nets
+# stay on M6 and M7, whose resistance the tree was built for. Left free,
+# global routing put most of the trunk on M4, and the slack at global route
+# fell to -183 ps setup and -151 ps hold.
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M6
 set max_clock_layer M7
 
 # pins
@@ -244,7 +247,7 @@ set scan_chains {}
 # clock trees
 # The clk trunk runs 2.7 um under the tile row, in the rows between the SRAMs'
 # keep-out and the tiles, with BUFx12 at every hop of half a lane pitch
-# (64.6 um of M6, about 22 ps a hop at the slow corner). The trees under the
+# (61.56 um of M6 for this tile). The trees under the
 # taps and the ring_clk tree are built by the tree builder. BUFx4 in a chain
 # delays the registers to the tiles' latency.
 set clock_trunk_buffer BUFx12_ASAP7_75t_L

@@ -16,6 +16,11 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# A level may allow hold repair more than the usual 20% of its cells.
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+
 # routing resources
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_clock_layer
@@ -36,7 +41,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_incremental.rpt
 

@@ -12,10 +12,22 @@ set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 place_pin -pin_name {adc_data[6]} -layer M5 -location [list $x [expr {$height - 0.24}]] \
   -pin_size {0.024 0.48} -force_to_die_boundary
 
+# The port may reach the first flop through its input buffer.
 set net [[$block findBTerm {scan_in[2]}] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+while {![info exists first]} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set next [[$iterm getInst] findITerm Y]
+    }
+  }
+  if {![info exists first]} {
+    if {$next eq "NULL"} {
+      error "scan_in\[2\] reaches no scan flop"
+    }
+    set net [$next getNet]
   }
 }
 foreach iterm [[[$first findITerm QN] getNet] getITerms] {
