@@ -13,6 +13,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
 # The tile's reset pins are no endpoints in a flat netlist, so the bounds
-# reach every register, as in the tile's own constraints.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# reach every register. Each is the sum of the two levels' bounds, the top's
+# to the tile pin and the tile's from its pin: two core periods for rst_n
+# and one ring period for ring_rst_n.
+set_max_delay 1882 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -45,15 +45,18 @@ Plan review
      - serious
      - The core is sized for about 4,200 um2 of routed cells and derived
        again from the placed tile.
-     - utilization measured by ``scripts/check_floorplan.tcl`` on the placed
-       tile, in CI: 48.8% placed
+     - utilization of the routed tile by sign-off and
+       ``scripts/physical_figures.tcl``: 58.3% after the outline was derived
+       again from the first routed tile (49.7%); the placed tile's 57.4% is
+       checked in CI by ``scripts/check_floorplan.tcl``
    * - 4
      - The FFE stage and the last Horner step take about 880 ps of LVT cells
        at SS before wires, and SLVT would exceed the 28% cap.
      - serious
      - Both are split into a carry-save stage and a resolve stage. The slot
        phases are computed beside the history register.
-     - placed timing of the tile at SS: WNS -3.2 ps, SLVT 18.1%
+     - routed timing of the tile by sign-off: setup +8.4 ps at SS, hold
+       +7.8 ps at FF, SLVT 1.1% after Vt recovery
    * - 5
      - A decrementing hop count returns to its start after 16 nodes, so a
        second chained macro acts on the same frame.
@@ -67,7 +70,8 @@ Plan review
      - minor
      - Vertical M5 straps over every SRAM joined to M6, and M1, M2 and M5 in
        the strips and channels.
-     - sign-off grid and ir checks at the top (not run yet)
+     - sign-off grid check at the top: passes on the routed top; IR drop
+       at the top: see ``runs/alkaid_cdr_route.rst``
    * - 7
      - A lane at +1,000 ppm delivers 7.992 symbols per cycle, so a limit of 8
        fails a correct design.
@@ -88,7 +92,9 @@ Plan review
      - A valid bit travels from the tile input register. The count is 0 until
        valid, the loop updates only on valid words, and the packer accepts
        0, 7 or 8.
-     - ``alkaid_cdr:resets``; the four-state run of the top (not run yet)
+     - ``alkaid_cdr:resets``; ``make four-state``, which finds no unknown
+       control output or loop register at either level over seven reset
+       sequences
    * - 10
      - With free gain shifts the proportional step can exceed one sample per
        word during acquisition.
@@ -101,8 +107,9 @@ Plan review
        to 570 ps of insertion against 595 ps.
      - minor
      - ``ring_clk`` enters on the south edge beside ``clk``.
-     - clock insertion measured through the hierarchy after the clock tree
-       (not run yet)
+     - ``make flat-timing`` on the routed levels: ``ring_clk`` 619.1 ps and
+       ``clk`` 740.3 ps against 595 ps, both misses of the first pass, from
+       the top's trunk and leaves rather than from the pin's position
 
 Second review
 =============
@@ -136,7 +143,9 @@ Second review
        the integration notes give the insertion delay that the SoC's tree
        balances against, so registers clocked near the mean have the whole
        budget. No change.
-     - port timing with a built tree at SS and FF (not run yet)
+     - sign-off's port budgets and port skew with built trees at SS, TT and
+       FF: met at the tile (port skew 11 ps); at the top one ADC register of
+       521 misses the skew bar by 1.5 ps
    * - 14
      - An asynchronous ring reset just before a shadow load can leave a
        shadow with a mixture of written and cleared bits.
@@ -189,6 +198,6 @@ Found during design
      - The top's synchronous core reset reaches all eight lanes from one
        synchronizer in one cycle.
      - minor
-     - None yet: it has 115 ps of slack placed. A reset register per lane
-       is the fix if the clock tree takes that slack.
-     - placed and routed timing of the top
+     - None: the reset paths meet timing on the routed top (setup slack
+       +100.1 ps at SS over all paths).
+     - routed timing of the top by sign-off

@@ -11,11 +11,14 @@ the interface document and the specification.
 State of the views
 ==================
 
-Both levels are placed. Clock trees, routing and GDS are not built yet, so
-no routed view is available. The tile's LEF and Liberty (SS, TT and FF) are
-written from the placed tile with ideal clocks, one corner per session, and
-their figures are estimates. The SRAM's Liberty is typical only and carries
-a 10% derate in every timing run.
+Both levels are routed to GDS. ``make views`` writes the hand-off set of
+each level to ``build/handoff/LEVEL/``: GDS, LEF, Liberty at SS, TT and FF,
+the netlist, the SPEF and the SDC of both modes. The Liberty views are
+written from the routed database with its extracted parasitics and
+propagated clocks, one corner a session, from the SDC without port drivers.
+The SRAM's Liberty is typical only and carries a 10% derate in every timing
+run, so every figure through it is an estimate. The macro is not signed off;
+the README lists what is open.
 
 Placement
 =========
@@ -34,8 +37,10 @@ Clocks
 
 ``clk`` and ``ring_clk`` enter at the middle of the south edge. Port delays
 are specified from the mean clock arrival at the macro's registers, so the
-SoC balances its clock tree to the macro's insertion delay, which is at most
-595 ps for ``clk`` (the figure is a budget until the clock tree is built).
+SoC balances its clock tree to the macro's mean insertion delay. On the
+first routed macro that mean is 485 ps for ``clk`` at the slow corner, by
+sign-off; the largest insertion through a tile, 740 ps, is over the
+specification's 595 ps and will change with the next clock tree.
 The two clocks are asynchronous to each other. In scan shift both run at
 100 MHz.
 

@@ -744,3 +744,15 @@ registers, tile 1 and so on to ``scan_out[c]``. Registers with an
 asynchronous reset (the reset synchronizers) and the first stage of every
 synchronizer stay plain flip-flops off the chains. The kit's scan flip-flop
 has only an inverted output, so every chain inverts at each stage.
+
+RTL freeze
+==========
+
+The RTL is frozen. The first pass of both levels to GDS and sign-off called
+for no RTL change: its misses lie in the top's clock trees and hold repair,
+and in requirement 8, which the sampling scheme sets. Later RTL changes need
+a reason from a report, a review finding or a failing test.
+
+The outline derived at freeze from the routed tile is the one in section
+Floorplan: a tile of 113.184 x 77.76 um at 58.3% routed utilization, and a
+die of 994.896 x 142.02 um, 141,295 um2.

@@ -3,9 +3,12 @@ Runs
 ====
 
 One row per run that reached a stage. Timing is at the slow corner (SS) with
-ideal clocks, 5% derates and 28 ps setup and 8 ps hold uncertainty; hold is
-the worst hold slack at SS. Overflow and DRC are empty until global and
-detailed routing run. Area is placed standard-cell area without taps.
+5% derates and 28 ps setup and 8 ps hold uncertainty. Up to placement the
+clocks are ideal and hold is the worst hold slack at SS; from the clock tree
+on the clocks are propagated, setup is judged at SS and hold at the fast
+corner (FF), with extracted parasitics once routed. Overflow and DRC are
+empty until global and detailed routing run. Area is standard-cell area
+without taps, fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +83,43 @@ detailed routing run. Area is placed standard-cell area without taps.
      -
      - 89,422 with macros
      - ``alkaid_cdr_place.rst``
+   * - first routed tile (119.232 x 86.4 um)
+     - ``cdr_lane``
+     - GDS
+     - +10.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,862
+     - ``cdr_lane_route.rst``
+   * - tile at 58% (113.184 x 77.76 um), signed off OPEN
+     - ``cdr_lane``
+     - GDS
+     - +8.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,859
+     - ``cdr_lane_route.rst``
+   * - top on the routed tile, clock nets free on M4 to M7
+     - ``alkaid_cdr``
+     - global route
+     - -18.8
+     - -363.2
+     - -21.0
+     - 0
+     -
+     -
+     - ``alkaid_cdr_route.rst``
+   * - top with clock nets on M6 and M7
+     - ``alkaid_cdr``
+     - GDS, full sign-off
+     - +100.1
+     - 0
+     - -30.5 (SS), -28.6 (FF)
+     - 0
+     - 0
+     - 1,993 own cells, 141,295 die
+     - ``alkaid_cdr_route.rst``

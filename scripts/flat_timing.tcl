@@ -234,7 +234,7 @@ proc clock_slack {side} {
   }
   foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set clock [get_property $end endpoint_clock]
-    set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
     set slack [get_property $end slack]
     if {![dict exists $found $name]} {
       dict set found $name {wns {} tns 0.0 violators 0 crossing 0}
@@ -247,11 +247,11 @@ proc clock_slack {side} {
   set worst {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
     set clock [get_property $end endpoint_clock]
-    set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
     set key "$name [get_full_name [get_property $end endpoint]]"
     set slack [get_property $end slack]
     set launch [get_property $end startpoint_clock]
-    set crossing [expr {$launch ne "" && $clock ne "" && [get_name $launch] ne $name}]
+    set crossing [expr {$launch ni {"" NULL} && $clock ni {"" NULL} && [get_name $launch] ne $name}]
     if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
       dict set worst $key [list $slack $crossing]
     }
@@ -394,7 +394,7 @@ if {$mode eq "func" && $corner eq "SS"} {
     } else {
       lassign [dict get $arrivals $name late] late late_pin
       lassign [dict get $arrivals $name early] early early_pin
-      set source [get_property [get_ports $name] arrival_max_rise]
+      set source [get_property [sta::get_port_pin_error port [get_ports $name]] arrival_max_rise]
       set late [expr {$late - $source}]
       set early [expr {$early - $source}]
       set ok [expr {$late <= $insertion_limit}]

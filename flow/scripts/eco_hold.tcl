@@ -1,0 +1,89 @@
+set corners {SS FF}
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set_thread_count 8
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+
+# hold repair on the routed database
+# Extraction sees wires that the estimates of the earlier stages missed, so
+# the last hold misses are repaired here. Only new buffers move: every
+# other cell is locked during legalization, and only the nets that gained a
+# buffer are routed again.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The timer takes the extracted parasitics only through a SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+write_spef $spef
+foreach role {slow fast} {
+  read_spef -corner $role $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# A margin of 5 ps covers the step from this extraction to sign-off's.
+set eco_hold_margin 5
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# legalize the new buffers alone
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets that gained a buffer lose their wires and are routed again
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold ECO: [llength $added] buffers, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 \
+  -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1
+puts "detailed route: [drt::detailed_route_num_drvs] violations"
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $::env(STAGE_OUTPUT)
