@@ -111,8 +111,21 @@ Its misses, each in ``signoff/pending``: hold, the clock slew of the
 ``ring_clk`` leaves (337 of 2,020 pins over 60 ps at TT, two clock-gate pins
 over the 0.32 ns limit), the port skew of one ADC register, and the tiles'
 ``scan_in`` pins in the equivalence checks, which the ``[[inserted]]`` table
-cannot name. The first run also named the power workload by a shortened run
-name, so power and IR drop did not run; the name is corrected.
+cannot name. The first run named the power workload by a shortened run
+name, and the second ran its ring at 2.5 ns against the 10 ns that mode func
+signs off, so power and IR drop failed to run in both; the third setting,
+``+test=capture +ring_ns=10``, ran them alone
+(``signoff run signoff/alkaid_cdr.toml --only power,ir``)::
+
+    PASS  power        4 of 4 items passed, 85 s
+    FAIL  ir           1 of 2 items passed, 495 s
+            fail drop/VSS: 2.0675 % (at most 2), 13 mV at lanes[7].memory/memory (976.472, 22.944)
+    figures: power_mw=133.95
+
+The bump columns alternate from the west edge, so VSS has one column fewer
+than VDD (114 feed points against 120) and none over the east end, where
+lane 7's SRAM sits. Power counts each tile with its own run's 10.06 mW and
+each SRAM at 3 mW, so both figures are estimates.
 
 The project's own checks on the routed top: ``make scan-shift`` passes on all
 four chains (6,960, 6,960, 6,952 and 1,664 flops through the eight tiles),
@@ -130,7 +143,8 @@ A hold ECO on the routed database (``flow/scripts/eco_hold.tcl``) found
 detailed routing had not finished when the session's time ran out, with the
 sign-off DRC taking every core; it is not yet a stage of the flow.
 
-Next steps, from these figures: shorter trunk hops with the trunk's wires
+Next steps, from these figures: a VSS bump column over the east end,
+shorter trunk hops with the trunk's wires
 held to M6 and M7 by rule, the balancing buffer placed next to the tile's
 clock pin, ``ring_clk`` clusters bounded to one lane, and the hold ECO as a
 stage after detailed routing.

@@ -66,9 +66,10 @@ output_ns = [0.0, 4.0]
 #
 # The workload run fails its error-free check under requirement 8, so the
 # final netlist's activity comes from the capture run, in which all eight
-# lanes carry traffic while every SRAM captures and is read back.
+# lanes carry traffic while every SRAM captures and is read back, here with
+# the ring at its specified 10 ns.
 [power]
-workload = "test=capture,ring_ns=2.5"
+workload = "+test=capture +ring_ns=10"
 sources.VDD = [
   ["M9", 7.5, 21.0], ["M9", 17.5, 21.0], ["M9", 7.5, 71.0], ["M9", 17.5, 71.0], ["M9", 7.5, 121.0], ["M9", 17.5, 121.0],
   ["M9", 57.5, 21.0], ["M9", 67.5, 21.0], ["M9", 57.5, 71.0], ["M9", 67.5, 71.0], ["M9", 57.5, 121.0], ["M9", 67.5, 121.0],

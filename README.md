@@ -17,7 +17,8 @@ The design is **not signed off**. Both levels are routed to GDS and have had
 a full `signoff run`. The tile's run is OPEN: every check passes except those
 that rest on requirement 8 of the customer's requirements, which the
 architecture cannot meet (see Open items). The top's run FAILS on hold, clock slew, port skew and
-clock insertion, all listed with their figures in `signoff/pending`.
+VSS drop, and the project's flat timing on hold and clock insertion, all
+listed with their figures in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
 README and in the specification (section RTL freeze). None of the runs to GDS
@@ -41,7 +42,7 @@ figure through it is an estimate.
 | SLVT share, routed | at most 28% | tile 1.1%, top 0.0%, macro 1.0% | `make physical-figures` |
 | tile utilization | 58% | 58.3% routed | `signoff run`, `make physical-figures` |
 | outline | 7:1, tiles in one row, channels at most 10 um | 994.896 x 142.02 um (141,295 um2, 7.005:1), channels 9.936 um | `make physical-figures` |
-| static IR drop | 1% tile, 2% top | tile 0.23% (random-input activity); top TOP_IR | `signoff run` |
+| static IR drop | 1% tile, 2% top | tile 0.23% (random-input activity); top VSS 2.07% (**miss**) at the east end's SRAM, VDD met (capture-run activity, 133.95 mW for the macro, SRAMs at 3 mW each: an estimate) | `signoff run` |
 | tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 38,029 placed | `signoff run cdr_lane` |
 | top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 16,995 placed (about 7,000 hold buffers) | `signoff run alkaid_cdr` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
