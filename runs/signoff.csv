@@ -1,4 +1,16 @@
 name,figure,value
+alkaid_cdr,cell_area_um2,1992.63
+alkaid_cdr,core_area_um2,136402
+alkaid_cdr,die_area_um2,141295
+alkaid_cdr,excepted_endpoints,2416
+alkaid_cdr,exceptions,16
+alkaid_cdr,hold_slack_ns,-0.03045
+alkaid_cdr,max_delays_ns,15.941
+alkaid_cdr,period_ns,0.941
+alkaid_cdr,setup_slack_ns,0.100096
+alkaid_cdr,synth_cells,8793
+alkaid_cdr,timed_endpoints,10670
+alkaid_cdr,wire_length_um,172574
 cdr_lane,bench_cycles,53474
 cdr_lane,cell_area_um2,4859.19
 cdr_lane,core_area_um2,8393.41

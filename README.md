@@ -16,9 +16,12 @@ ring on its own 100 MHz clock.
 The design is **not signed off**. Both levels are routed to GDS and have had
 a full `signoff run`. The tile's run is OPEN: every check passes except those
 that rest on requirement 8 of the customer's requirements, which the
-architecture cannot meet (see Open items). The top's run FAILS on hold, clock slew, port skew and
-VSS drop, and the project's flat timing on hold and clock insertion, all
-listed with their figures in `signoff/pending`.
+architecture cannot meet (see Open items). The top's full run gave SIGNOFF FAIL. Its misses are hold,
+clock slew, port skew and VSS drop, and the project's flat timing misses on
+hold and clock insertion, all listed with their figures in
+`signoff/pending`. Two more failures of that run were answered after it and
+rerun alone: the power workload's ring period (power then passes) and the
+tiles' `scan_in` pins in the equivalence checks (now a `tool:` row, OPEN).
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
 README and in the specification (section RTL freeze). None of the runs to GDS
