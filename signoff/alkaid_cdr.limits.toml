@@ -75,3 +75,8 @@ load_ff = 4.0
 figure = "macro_throughput_gbps"
 value = "bench_pcs_bits * 1.0625 / bench_pcs_cycles"
 min = 135.8
+
+# outline at RTL freeze: eight 58% tiles in one row, channels of at most 10 um, 7:1
+[[goal]]
+figure = "die_area_um2"
+max = 141300

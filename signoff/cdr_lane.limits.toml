@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.028]
 figure = "lane_symbols_per_cycle"
 value = "bench_lane_symbols / bench_lane_cycles"
 min = 7.99
+
+# outline at RTL freeze: 58% utilization of the routed tile, 113.184 x 77.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 8802
