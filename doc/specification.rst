@@ -707,29 +707,64 @@ y = 21, 71 and 121 um, centred on the die's height, so each rail's bumps are
 Clocks
 ======
 
-``clk`` enters at the middle of the south edge and ``ring_clk`` beside it.
-The insertion delay from the ``clk`` port to any register, through the
-hierarchy, is at most 595 ps: 300 ps from the pin to the tile pins, 250 ps
-inside a tile and 45 ps of margin. The same limit holds for ``ring_clk``.
+``clk`` enters at the middle of the south edge and ``ring_clk`` 0.96 um east
+of it. The insertion delay from either clock port to any register, through
+the hierarchy and with the late derate at the slow corner, is at most 595 ps.
 Port delays count from the mean clock arrival at the macro's registers, so
 the SoC's clock tree is balanced against the insertion delay that the
 integration notes give.
 
-At the top, ``clk`` is distributed by a binary tree of BUFx12 buffers that
-runs 2.7 um under the tile row, on M6 and M7. Every hop is half a lane pitch
-(61.56 um), so each of the eight taps, which sit at the tile centres, is
-seven equal hops from the root: four hops to the centre of each half, two to
-the centre of each pair of lanes and one to each lane. Under each tap the
-tree builder feeds the tile's clock pin and the lane's own registers, clock
-gates and SRAM, whose clock pin hangs on a leaf of the registers' tree.
-``ring_clk`` has one tree of its own from the port.
+.. list-table:: Insertion budget at SS, late derate
+   :header-rows: 1
 
-The lane's registers are balanced to the tile's internal latency, which the
-tile's Liberty gives as its clock-tree path delay. A chain of BUFx4 buffers
-ahead of the earlier side, the tile's clock pin or the registers' branches,
-grows one buffer at a time until the two mean latencies at the slow corner
-differ by less than half a buffer. ``ring_clk`` is balanced the same way
-between the tiles and the top's ring nodes.
+   * - Part
+     - Budget
+     - Basis
+   * - port to a tile's clock pin
+     - 280 ps
+     - four trunk hops of about 50 ps, the tap buffer and the port's wire
+   * - inside the tile
+     - 210 ps
+     - the tile's own tree, 188 ps in its sign-off, with the 5% derate
+   * - margin
+     - 105 ps
+     - extraction against placement estimates, and the balancing chains
+   * - total
+     - 595 ps
+     - requirement
+
+Each clock has a trunk of its own along the die, in the rows between the
+SRAMs' keep-out and the tile row: ``clk`` 2.7 um under the tile row and
+``ring_clk`` 1.08 um higher. A trunk is a binary tree of SLVT BUFx16f
+buffers whose hops are one lane pitch (123.12 um) long, routed on M6 and M7.
+From the root in the middle channel, one hop reaches each of the channels
+one lane pitch to either side, a second hop the channels two pitches out, a
+third hop the channels one and three pitches out, and half a pitch more each
+tile centre. Every tile centre is therefore four buffers from the root.
+
+A hop's delay is mostly its buffer's. With LVT BUFx12 every half pitch, the
+first layout's trunk took about 45 ps a hop and 330 ps from the root to a
+tap. Over a whole pitch of M6 (11.9 ohm and about 0.2 fF per um) the wire's
+own delay is about 18 ps, a third of the hop, and the SLVT BUFx16f drives
+the 25 to 50 fF of one or two hops in 35 to 50 ps at SS, so the trunk reaches
+the tile centres in about 210 ps. Wider wires would save a few ps a hop, but the
+kit's M6 and M7 width table allows only 0.032 um and then 0.16 um and up, so
+the trunk keeps the default width.
+
+At each tile centre two SLVT BUFx12f buffers share the hop's net. One drives
+the tile's clock pin and nothing else. The other is the root of the lane's
+own registers, clock gates and SRAM, whose tree the tree builder makes from
+LVT buffers, with clusters of up to 20 sinks within 40 um. The SRAM's clock
+pin hangs on the registers' leaf nearest to it. The top's registers outside
+the lanes (reset synchronizers, ring ports) join the lane nearest to them.
+
+The lane's registers are balanced to the tile's registers: the tile's clock
+pin latency plus the tile's internal latency, which its slow Liberty gives
+as the mean of the early and late clock-tree path delay (160 ps for ``clk``,
+133 ps for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root
+while the difference exceeds one of them, about 35 ps, and one last buffer,
+chosen from a list of sizes and Vt, leaves the smallest difference.
+``ring_clk`` is balanced the same way, lane by lane.
 
 Inside a tile the tree builder builds one tree for each clock from its port,
 with clusters of up to 20 registers within 30 um, on M4 and M5.

@@ -218,17 +218,22 @@ set m8_strap_spacing 3.4
 set m8_strap_pitch 10.0
 
 # bumps
-# The SoC's bumps are 16 um pads, VDD and VSS columns taking turns every
-# 25 um along the macro, in rows 50 um apart centred on its height, so each
+# The SoC's bumps are 16 um pads in columns 25 um apart along the macro, VDD
+# and VSS taking turns, in rows 50 um apart centred on its height, so each
 # rail's bumps are 50 um apart both ways. Eight tiles of about 6 mW, eight
 # SRAMs at 3 mW and the top's own cells come to about 0.5 W/mm2 over the
 # 0.161 mm2 die. In this kit a mesh to M9 fed at that pitch from points on
 # the straps under each pad drops about 1.3% at 1.6 W/mm2, so well under 1%
-# is expected here, inside the top's 2%. M9 straps of one net are 10 um apart
-# and interleaved at 5 um, starting so that every pad has two straps of its
-# own net 5 um either side of its centre.
+# is expected here, inside the top's 2%. The columns are an even number,
+# centred on the die with a pad's half width and 0.5 um to spare at each
+# end, so VDD is the outer column at the west end and VSS at the east end,
+# and each rail is 10 um from one end and 35 um from the other (40 columns
+# from x = 9.948 um on the 994.896 um die). M9 straps of one net are 10 um
+# apart and interleaved at 5 um, starting so that every pad has two straps
+# of its own net 5 um either side of its centre.
 set bump_pitch 25.0
-set bump_first_x 12.5
+set bump_columns [expr {(int(($die_width - 17.0) / $bump_pitch) + 1) / 2 * 2}]
+set bump_first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_rows {}
 for {set y [expr {round(($die_height - 100.0) / 2.0)}]} {$y + 8.0 <= $die_height} {set y [expr {$y + 50.0}]} {
   lappend bump_rows $y
@@ -245,14 +250,20 @@ set m9_vdd_x [expr {$bump_first_x - 5.0}]
 set scan_chains {}
 
 # clock trees
-# The clk trunk runs 2.7 um under the tile row, in the rows between the SRAMs'
-# keep-out and the tiles, with BUFx12 at every hop of half a lane pitch
-# (61.56 um of M6 for this tile). The trees under the
-# taps and the ring_clk tree are built by the tree builder. BUFx4 in a chain
-# delays the registers to the tiles' latency.
-set clock_trunk_buffer BUFx12_ASAP7_75t_L
+# Each clock has its own trunk of SLVT BUFx16f, one lane pitch a hop (123.12
+# um of M6 for this tile), clk 2.7 um under the tile row and ring_clk one
+# row pair above it. A hop's wire is about a third of its delay, and an LVT
+# BUFx12 every half pitch, the first layout's trunk, took 45 ps a hop. Each
+# end has a BUFx12f for the tile's pin and one for the lane's registers,
+# whose trees the tree builder makes from LVT buffers. BUFx4 delays the
+# registers to the tile's internal latency, and one last buffer from the
+# trim list narrows what is left.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_depth 2.7
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -264,6 +275,12 @@ set hold_margin 10
 # the die. Repair stopped at the usual 20% with 4,477 buffers, so it may add
 # as many buffers as the top has cells.
 set hold_buffer_percent 100
+
+# Every ADC input needs about 50 ps of hold delay at the slow corner, since
+# its budget starts at the mean arrival with no credit for the shared trunk,
+# and the late derate puts the registers 5% later. Chains of BUFx2 took six
+# a bit at the fast corner, so hold repair may use the kit's delay cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # placement
 set place_density 0.6

@@ -39,7 +39,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Where a level frees delay cells for hold repair, only hold repair gets them.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 
 # legalize the new buffers alone
 set added {}
@@ -57,6 +65,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+
+if {[llength $added] == 0} {
+  puts "hold ECO: no buffers, the routed database stands"
+  write_db $::env(STAGE_OUTPUT)
+  exit
 }
 
 # nets that gained a buffer lose their wires and are routed again

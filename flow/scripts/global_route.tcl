@@ -41,7 +41,16 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Where a level frees delay cells for hold repair, only hold repair gets them.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_incremental.rpt
 

@@ -17,8 +17,8 @@ foreach net_name {VDD VSS} {
 }
 
 set points {VDD {} VSS {}}
-set column 0
-for {set x $bump_first_x} {$x + 8.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+for {set column 0} {$column < $bump_columns} {incr column} {
+  set x [expr {$bump_first_x + $column * $bump_pitch}]
   set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
   foreach y $bump_rows {
     foreach strap_x [list [expr {$x - 5.0}] [expr {$x + 5.0}]] {
@@ -34,10 +34,9 @@ for {set x $bump_first_x} {$x + 8.0 <= $die_width} {set x [expr {$x + $bump_pitc
       if {!$found} {
         error "no $net_name M9 strap at $strap_x $y"
       }
-      dict lappend points $net_name [format {["M9", %.1f, %.1f]} $strap_x $y]
+      dict lappend points $net_name [format {["M9", %.3f, %.1f]} $strap_x $y]
     }
   }
-  incr column
 }
 
 foreach net_name {VDD VSS} {

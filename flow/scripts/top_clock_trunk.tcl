@@ -39,9 +39,9 @@ proc lane_of {inst} {
   return $best
 }
 
-proc add_buffer {name x y} {
-  global block clock_trunk_buffer
-  set master [[ord::get_db] findMaster $clock_trunk_buffer]
+proc add_buffer {name master_name x y} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   set site_x [ord::microns_to_dbu 0.054]
   set row_y [ord::microns_to_dbu 0.27]
@@ -63,111 +63,103 @@ proc add_net {name driver sinks} {
   return $net
 }
 
-# sinks of clk by lane
-# The SRAMs' clock pins come off the net during tree building, or the tree
-# builder would put them on one macro tree with the tiles, and go back on the
-# register tree of their lane after it.
-set clk_net [$block findNet clk]
-set lane_sinks [lrepeat 8 {}]
-set sram_clocks {}
-foreach iterm [$clk_net getITerms] {
-  set inst [$iterm getInst]
+# The SRAMs' clock pins come off clk during tree building, or the tree
+# builder would put them on one macro tree with the registers, and go back
+# on the register tree of their lane after it.
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    lappend sram_clocks $iterm
-    continue
+    [$inst findITerm clk] disconnect
   }
-  set lane [lane_of $inst]
-  lset lane_sinks $lane [concat [lindex $lane_sinks $lane] [list $iterm]]
-}
-foreach iterm $sram_clocks {
-  $iterm disconnect
 }
 
-# clk trunk
-# A binary tree along the die, in the gap under the tile row, whose eight
-# taps sit at the tile centres. Every hop is half a lane pitch long and ends
-# in a buffer, so each tap is seven equal hops from the root:
-#   root at the middle, four hops to x = middle -+ 2 pitches,
-#   two hops to middle -+ 1 and -+ 3 pitches, one hop to each lane centre.
-# The horizontal hops are routed on M6 and the drops to the pins on M7.
-set hop [expr {$lane_pitch / 2.0}]
-set trunk_y [expr {$tile_y - $clock_trunk_depth}]
+# trunks
+# Each clock has a binary trunk along the die, in the rows between the SRAMs'
+# keep-out and the tile row, whose eight ends sit under the tile centres.
+# Every hop is one lane pitch long, except the last half pitch to the tile
+# centre, so each end is four hops from the root at the middle channel:
+#   root to +-1 pitch, on to +-2 pitches,
+#   from there to +-1 and +-3 pitches, then half a pitch to each tile centre.
+# At the end two buffers share the hop's net. One drives the tile's clock pin
+# and nothing else, so the tile's own tree starts as early as the trunk
+# allows. The other drives the lane's own registers, whose tree the tree
+# builder makes and the next stage delays to the tile's internal latency.
 set centre [expr {[lindex $tile_x 0] + $tile_width / 2.0 + 3.5 * $lane_pitch}]
-set root [add_buffer clock_trunk_root $centre $trunk_y]
-set clk_port_net $clk_net
-foreach iterm [$clk_net getITerms] {
-  $iterm disconnect
-}
-[$root findITerm A] connect $clk_port_net
 
-# Buffers from x_from toward x_to, one a hop, the last at x_to. Returns them
-# in order from the driver.
-proc chain {prefix x_from x_to} {
-  global hop trunk_y
-  set steps [expr {round(abs($x_to - $x_from) / $hop)}]
-  set direction [expr {$x_to > $x_from ? 1.0 : -1.0}]
-  set buffers {}
-  for {set step 1} {$step <= $steps} {incr step} {
-    lappend buffers [add_buffer ${prefix}_$step [expr {$x_from + $direction * $step * $hop}] $trunk_y]
+proc build_trunk {clock prefix trunk_y x_offset} {
+  global block centre lane_pitch clock_trunk_buffer clock_tap_buffer
+  set port_net [$block findNet $clock]
+  set lane_sinks [lrepeat 8 {}]
+  set tile_pins [lrepeat 8 {}]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set lane [lane_of $inst]
+    if {[[$inst getMaster] getName] eq "cdr_lane"} {
+      lset tile_pins $lane $iterm
+    } else {
+      lset lane_sinks $lane [concat [lindex $lane_sinks $lane] [list $iterm]]
+    }
+    $iterm disconnect
   }
-  return $buffers
-}
 
-# Links a chain: the first buffer is a sink of the driver's net, which the
-# caller makes; every later one hangs on the one before it.
-proc link_chain {prefix buffers} {
-  for {set index 1} {$index < [llength $buffers]} {incr index} {
-    add_net ${prefix}_$index [lindex $buffers [expr {$index - 1}]] [list [lindex $buffers $index]]
-  }
-  return [lindex $buffers end]
-}
+  set root [add_buffer ${prefix}_root $clock_trunk_buffer [expr {$centre + $x_offset}] $trunk_y]
+  [$root findITerm A] connect $port_net
 
-set tap_nets {}
-set first_level {}
-set level_one {}
-foreach side {-1 1} {
-  set name [expr {$side < 0 ? "west" : "east"}]
-  set buffers [chain clock_trunk_$name $centre [expr {$centre + $side * 2 * $lane_pitch}]]
-  lappend first_level [lindex $buffers 0]
-  lappend level_one [list [link_chain clock_trunk_${name}_net $buffers] [expr {$centre + $side * 2 * $lane_pitch}]]
-}
-add_net clock_trunk_root_net $root $first_level
-
-foreach entry $level_one {
-  lassign $entry driver x
-  set firsts {}
+  set spine {}
   set ends {}
   foreach side {-1 1} {
-    set name [string map {- m} clock_branch_[expr {round(($x - $centre) / $lane_pitch)}]_$side]
-    set buffers [chain $name $x [expr {$x + $side * $lane_pitch}]]
-    lappend firsts [lindex $buffers 0]
-    lappend ends [list [link_chain ${name}_net $buffers] [expr {$x + $side * $lane_pitch}]]
+    set name [expr {$side < 0 ? "west" : "east"}]
+    set first [add_buffer ${prefix}_${name}_1 $clock_trunk_buffer \
+      [expr {$centre + $x_offset + $side * $lane_pitch}] $trunk_y]
+    set second [add_buffer ${prefix}_${name}_2 $clock_trunk_buffer \
+      [expr {$centre + $x_offset + 2 * $side * $lane_pitch}] $trunk_y]
+    lappend spine $first
+    add_net ${prefix}_${name}_1_net $first [list $second]
+    set branches {}
+    foreach branch_side {-1 1} {
+      set branch_x [expr {$centre + 2 * $side * $lane_pitch + $branch_side * $lane_pitch}]
+      set branch_name [string map {- m} ${prefix}_branch_[expr {round(($branch_x - $centre) / $lane_pitch)}]]
+      set branch [add_buffer $branch_name $clock_trunk_buffer [expr {$branch_x + $x_offset}] $trunk_y]
+      lappend branches $branch
+      lappend ends [list $branch $branch_x]
+    }
+    add_net ${prefix}_${name}_2_net $second $branches
   }
-  add_net [$driver getName]_net $driver $firsts
+  add_net ${prefix}_root_net $root $spine
+
+  set lane_nets {}
   foreach end $ends {
     lassign $end branch branch_x
-    set taps {}
+    set loads {}
     foreach side {-1 1} {
-      set tap_x [expr {$branch_x + $side * $hop}]
-      set lane [expr {round(($tap_x - [lindex $tile_x 0] - $tile_width / 2.0) / $lane_pitch)}]
-      lappend taps [list $lane [add_buffer clock_tap_$lane $tap_x $trunk_y]]
-    }
-    add_net [$branch getName]_net $branch [lmap tap $taps {lindex $tap 1}]
-    foreach tap $taps {
-      lassign $tap lane buffer
-      set net [odb::dbNet_create $block clock_tap_${lane}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
+      set tap_x [expr {$branch_x + $side * $lane_pitch / 2.0}]
+      set lane [expr {round(($tap_x - $centre) / $lane_pitch + 3.5)}]
+      set tap [add_buffer ${prefix}_tap_$lane $clock_tap_buffer [expr {$tap_x + $x_offset}] $trunk_y]
+      set register_root [add_buffer ${prefix}_lane_$lane $clock_tap_buffer [expr {$tap_x + $x_offset + 3.0}] $trunk_y]
+      lappend loads $tap $register_root
+      set tap_net [odb::dbNet_create $block ${prefix}_tap_${lane}_net]
+      $tap_net setSigType CLOCK
+      [$tap findITerm Y] connect $tap_net
+      [lindex $tile_pins $lane] connect $tap_net
+      set lane_net [odb::dbNet_create $block ${prefix}_lane_${lane}_net]
+      $lane_net setSigType CLOCK
+      [$register_root findITerm Y] connect $lane_net
       foreach iterm [lindex $lane_sinks $lane] {
-        $iterm connect $net
+        $iterm connect $lane_net
       }
-      lappend tap_nets $net
+      lappend lane_nets $lane_net
     }
+    add_net [$branch getName]_net $branch $loads
   }
+  return $lane_nets
 }
+
+# clk runs 2.7 um under the tile row and ring_clk 1.08 um higher, both
+# with SLVT buffers, which cost a few dozen cells of the SLVT share.
+set clk_lanes [build_trunk clk clock_trunk [expr {$tile_y - $clock_trunk_depth}] 0.0]
+set ring_lanes [build_trunk ring_clk ring_trunk [expr {$tile_y - $clock_trunk_depth + 1.08}] 1.0]
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clock_t* [$inst getName]]} {
+  if {[regexp {^(clock|ring)_trunk_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

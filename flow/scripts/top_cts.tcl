@@ -50,20 +50,19 @@ foreach inst [$block getInsts] {
     lappend sram_clocks $iterm
   }
 }
-set tap_nets {}
+
+# trees under the lanes' register roots
+# Each register root feeds its lane's own registers and clock gates. Nets
+# behind clock gates are listed too, since only listed nets get a tree.
+set tree_nets {}
 foreach net [$block getNets] {
-  if {[string match clock_tap_*_net [$net getName]]} {
-    lappend tap_nets $net
+  if {[regexp {^(clock|ring)_trunk_lane_[0-7]_net$} [$net getName]]} {
+    lappend tree_nets [$net getName]
   }
 }
-
-# trees under the taps and for ring_clk
-# Each tap feeds its tile and the lane's own registers. The tile's Liberty
-# gives its internal insertion as clock-tree path delay, and the tree builder
-# delays the lane's registers to match it. Nets behind clock gates are listed
-# too, since only listed nets get a tree.
-set tree_nets [lmap net $tap_nets {$net getName}]
-lappend tree_nets ring_clk
+if {[llength $tree_nets] != 16} {
+  error "[llength $tree_nets] lane register nets, not 16"
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -78,7 +77,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffe
 # Each SRAM takes the leaf net of the nearest register of its lane whose
 # clock comes from the lane's tap through buffers alone, not through a gate.
 proc from_tap {net} {
-  while {![string match clock_tap_*_net [$net getName]]} {
+  while {![string match clock_trunk_lane_*_net [$net getName]]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return 0
@@ -128,130 +127,173 @@ read_constraints
 estimate_parasitics -placement
 
 # registers balanced to the tiles
-# The tree builder balances the lane's registers against the tile's clock
-# pin plus the view's clock-tree path delay, but only roughly. A chain of
-# buffers ahead of the earlier side, the tile's branch or the registers'
-# branches with their clock gates and the SRAMs on their leaves, is grown
-# one buffer at a time until the two means at the slow corner are within
-# half a buffer.
+# A tile's registers see its clock pin's latency plus the tile's own tree,
+# which its Liberty gives as the clock-tree path delay. The lane's registers
+# are balanced to that, the mean of the early and late values at the slow
+# corner, so that paths between the top's registers and the tile's see no
+# more skew than paths inside a tile. A chain of buffers goes ahead of the
+# earlier side's root, the lane's register root or the tile's tap: BUFx4
+# while the difference exceeds one of them, then one last buffer whose size
+# and Vt give the smallest difference that remains.
 
-# Mean slow-corner latency of the clock pins that match, in ps.
-proc mean_latency {clock pattern exclude} {
-  set sum 0.0
-  set count 0
+# Mean of a clock pin's early and late clock-tree path delay in the tile's
+# slow view, in ps.
+proc tile_internal_latency {clock} {
+  global tile_views
+  set file [open $tile_views/cdr_lane_slow.lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    error "no pin $clock in the tile's slow view"
+  }
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type;" $text $start]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
+      error "no $type on the tile's $clock pin"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Mean slow-corner latency in ps of the clock pins of each lane, as
+# {tiles registers}, from one timing update.
+proc lane_latencies {clock} {
+  set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set name [get_full_name $pin]
-    if {[string match $pattern $name] && ![string match $exclude $name]} {
-      set sum [expr {$sum + [dict get $corners slow]}]
-      incr count
+    if {![regexp {^lanes\[([0-7])\]\.(tile/)?} $name -> lane tile]} {
+      continue
+    }
+    set side [expr {$tile ne "" ? "tiles" : "registers"}]
+    dict lappend sums "$lane $side" [dict get $corners slow]
+  }
+  set means [dict create]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    foreach side {tiles registers} {
+      if {![dict exists $sums "$lane $side"]} {
+        error "no $side clock pin of $clock in lane $lane"
+      }
+      set values [dict get $sums "$lane $side"]
+      dict set means $lane $side [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
     }
   }
-  if {$count == 0} {
-    error "no clock pin of $clock matches $pattern"
-  }
-  return [expr {1e12 * $sum / $count}]
+  return $means
 }
 
-# The net where the path from the root to the pin branches off, and its other
-# loads. Delaying those loads delays everything but the pin's own branch.
-proc branch_point {root_net pin} {
-  set iterm $pin
-  while {1} {
-    set net [$iterm getNet]
-    set others {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && $load ne $iterm} {
-        lappend others $load
+# Tile minus register latency in ps, for each lane, with the tile's own tree.
+proc lane_differences {clock internal} {
+  estimate_parasitics -placement
+  set differences {}
+  dict for {lane means} [lane_latencies $clock] {
+    lappend differences [expr {[dict get $means tiles] + $internal - [dict get $means registers]}]
+  }
+  return $differences
+}
+
+# A buffer ahead of the load pin, on the load's old net.
+proc insert_delay {name master_name load} {
+  global block
+  set input_net [$load getNet]
+  lassign [[$load getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  $load disconnect
+  $load connect $net
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc balance_lanes {clock prefix} {
+  global block clock_delay_buffer clock_delay_trims
+  set internal [tile_internal_latency $clock]
+  set differences [lane_differences $clock $internal]
+  puts [format "balance %s: tile's own tree %.1f ps, tile minus registers %s ps" $clock $internal \
+    [join [lmap difference $differences {format %.1f $difference}] " "]]
+
+  # whole buffers
+  # about one BUFx4 driving another buffer at the slow corner
+  set step 35.0
+  set chains [lrepeat 8 {}]
+  for {set round 0} {$round < 12} {incr round} {
+    set added {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set difference [lindex $differences $lane]
+      if {abs($difference) <= $step} {
+        continue
+      }
+      set side [expr {$difference > 0 ? "lane" : "tap"}]
+      set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
+      lset chains $lane [linsert [lindex $chains $lane] 0 \
+        [insert_delay ${prefix}_delay_${lane}_$round $clock_delay_buffer $load]]
+      lappend added $lane
+    }
+    if {[llength $added] == 0} {
+      break
+    }
+    set before $differences
+    set differences [lane_differences $clock $internal]
+    foreach lane $added {
+      if {abs([lindex $differences $lane]) >= abs([lindex $before $lane])} {
+        error "a delay buffer in lane $lane of $clock made the difference no smaller"
       }
     }
-    if {[llength $others] > 0 || $net eq $root_net} {
-      return [list $net $others]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "[[$pin getInst] getName] is not reached from [$root_net getName]"
-    }
-    set iterm [[$driver getInst] findITerm A]
   }
-}
 
-# Adds a buffer ahead of the loads of each group {net loads}, one round at a
-# time, until the early pins are no more than half a round before the late.
-proc delay_loads {label clock groups early late} {
-  global block clock_delay_buffer
-  set master [[ord::get_db] findMaster $clock_delay_buffer]
-  set early_latency [mean_latency $clock {*}$early]
-  set late_latency [mean_latency $clock {*}$late]
-  set rounds 0
-  set step 0.0
-  while {$late_latency - $early_latency > $step / 2.0} {
-    set next_groups {}
-    foreach group $groups {
-      lassign $group input_net loads
-      lassign [[[lindex $loads 0] getInst] getLocation] x y
-      set name clock_delay_${label}_[llength $next_groups]_$rounds
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm Y] connect $net
-      foreach iterm $loads {
-        $iterm connect $net
+  # one trimmed buffer
+  # Each lane takes one more buffer, and every size in the list is tried on
+  # all lanes at once. A lane keeps the size with the smallest difference, or
+  # drops the buffer if none beats the difference without it.
+  set trims {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set side [expr {[lindex $differences $lane] > 0 ? "lane" : "tap"}]
+    set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
+    lappend trims [insert_delay ${prefix}_trim_$lane [lindex $clock_delay_trims 0] $load]
+  }
+  set best [lmap difference $differences {list {} $difference}]
+  foreach master_name $clock_delay_trims {
+    foreach trim $trims {
+      $trim swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    set trimmed [lane_differences $clock $internal]
+    for {set lane 0} {$lane < 8} {incr lane} {
+      if {abs([lindex $trimmed $lane]) < abs([lindex $best $lane 1])} {
+        lset best $lane [list $master_name [lindex $trimmed $lane]]
       }
-      lappend next_groups [list $net $loads]
-    }
-    set groups $next_groups
-    incr rounds
-    estimate_parasitics -placement
-    set before $early_latency
-    set early_latency [mean_latency $clock {*}$early]
-    set step [expr {$early_latency - $before}]
-    if {$step <= 0.0} {
-      error "a delay buffer on $label made its pins no later"
     }
   }
-  return $rounds
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set trim [lindex $trims $lane]
+    lassign [lindex $best $lane] master_name difference
+    if {$master_name eq ""} {
+      set net [[$trim findITerm Y] getNet]
+      set input_net [[$trim findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $trim} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $net
+    } else {
+      $trim swapMaster [[ord::get_db] findMaster $master_name]
+    }
+  }
+  set differences [lane_differences $clock $internal]
+  puts [format "balance %s: after %s, tile minus registers %s ps" $clock \
+    [join [lmap chain $chains {llength $chain}] "/"] \
+    [join [lmap difference $differences {format %.1f $difference}] " "]]
 }
 
-# The tiles' pins and the registers, each as a pattern and an exclusion.
-# Late registers delay each tile pin on its own net, late tiles delay the
-# registers' side where the first tile's path branches off.
-proc balance {label clock root_net tile_pins tiles registers} {
-  set tile_latency [mean_latency $clock {*}$tiles]
-  set register_latency [mean_latency $clock {*}$registers]
-  if {$register_latency < $tile_latency} {
-    lassign [branch_point $root_net [lindex $tile_pins 0]] net others
-    if {[llength $others] == 0} {
-      error "the registers of $label share the tile's branch to the end"
-    }
-    set rounds [delay_loads $label $clock [list [list $net $others]] $registers $tiles]
-    set delayed registers
-  } else {
-    set groups [lmap pin $tile_pins {list [$pin getNet] [list $pin]}]
-    set rounds [delay_loads $label $clock $groups $tiles $registers]
-    set delayed tiles
-  }
-  puts [format "balance %s: %d buffers ahead of the %s, registers %.1f ps, tiles %.1f ps" $label $rounds \
-    $delayed [mean_latency $clock {*}$registers] [mean_latency $clock {*}$tiles]]
-}
-
-for {set lane 0} {$lane < 8} {incr lane} {
-  set tile_pin [[$block findInst "lanes\\\[$lane\\\].tile"] findITerm clk]
-  set tiles [list "lanes\\\[$lane\\\].tile/*" {}]
-  set registers [list "lanes\\\[$lane\\\].*" "lanes\\\[$lane\\\].tile/*"]
-  balance clk_$lane clk [$block findNet clock_tap_${lane}_net] [list $tile_pin] $tiles $registers
-}
-set ring_tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cdr_lane"} {
-    lappend ring_tiles [$inst findITerm ring_clk]
-  }
-}
-set tiles [list "lanes\\\[*\\\].tile/*" {}]
-set registers [list * "lanes\\\[*\\\].tile/*"]
-balance ring_clk ring_clk [$block findNet ring_clk] $ring_tiles $tiles $registers
+balance_lanes clk clock_trunk
+balance_lanes ring_clk ring_trunk
 detailed_placement
 
 read_constraints
@@ -263,7 +305,16 @@ report_clock_skew
 # repair at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Where a level frees delay cells for hold repair, only hold repair gets them.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -53,6 +53,17 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} {
     continue
   }
+  # Clock buffers have no data slack, and the trees were balanced with
+  # them as they are.
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
+    continue
+  }
   set slack 1e6
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
