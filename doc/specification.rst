@@ -700,9 +700,16 @@ the strips and channels have M1 and M2 rails and M5 straps of their own.
 
 The static drop limit of 3% per rail is shared as 1% in the tile and 2% at
 the top, with each SRAM taken as 3 mW. The SoC's bumps over the macro are
-16 um pads with VDD and VSS columns alternating every 25 um and rows at
+16 um pads in columns 25 um apart, VDD and VSS alternating, and rows at
 y = 21, 71 and 121 um, centred on the die's height, so each rail's bumps are
-50 um apart in both directions. Each pad feeds the two M9 straps of its net under it.
+50 um apart in both directions. Each pad feeds the two M9 straps of its net
+under it. The columns are an even number, the most that fit with a pad's
+half width and 0.5 um to spare at each end, and are centred on the die: 40
+columns from x = 9.948 um on the 994.896 um die. VDD is the outer column at
+the west end and VSS at the east end, so each rail has a column 10 um from
+one end of the die and 35 um from the other. The first layout's columns
+started at x = 12.5 um from the west, which left VSS one column short and
+none within 57 um of the east end, where lane 7's SRAM read 2.07% of drop.
 
 Clocks
 ======
@@ -772,13 +779,58 @@ with clusters of up to 20 registers within 30 um, on M4 and M5.
 Scan
 ====
 
-Each level has four chains stitched by location: chains 0 to 2 hold the
-``clk`` registers and chain 3 the ``ring_clk`` registers. At the top, chain
-``c`` runs from ``scan_in[c]`` through lane 0's own registers, tile 0, lane 1's
-registers, tile 1 and so on to ``scan_out[c]``. Registers with an
-asynchronous reset (the reset synchronizers) and the first stage of every
-synchronizer stay plain flip-flops off the chains. The kit's scan flip-flop
-has only an inverted output, so every chain inverts at each stage.
+Every flip-flop of both levels is on a scan chain. Each level has four
+chains, stitched by location after global placement. Chains 0 to 2 hold the
+``clk`` registers and chain 3 the ``ring_clk`` registers, so no chain
+crosses between clocks. The kit's scan flip-flop has only an inverted
+output, so a chain inverts at each stage.
+
+In the tile, the ``clk`` registers are split west to east into three groups
+of equal count, and each chain snakes from its ``scan_in`` pin on the south
+edge to its ``scan_out`` pin on the north edge. At the top, chain ``c`` runs
+from ``scan_in[c]`` through tiles 0 to 7 as the RTL connects them, then
+through the top's own registers to ``scan_out[c]``. The top's ``clk``
+registers are split by height among chains 0 to 2. Each chain runs west
+along the die and back east, because both of its ends lie at the east end.
+
+A synchronizer's first stage is a scan flip-flop stitched directly ahead of
+its second stage, which takes its scan input from its own data input. The
+first stage therefore still drives only its second stage, and no chain ends
+on a first stage. The reset synchronizers' flip-flops have an asynchronous
+reset, and the kit has no scan flip-flop with one. The first stage loads a
+constant 1, so a NAND2 of ``scan_en`` and the chain drives its data input.
+The second stage shifts through its own data input directly behind the
+first. In shift mode ``test_mode`` bypasses the synchronizers and the resets
+are held inactive, so these flip-flops shift like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Tile
+     - Top, own registers
+     - Top, total
+   * - 0
+     - ``clk``
+     - 806
+     - 509
+     - 6,957
+   * - 1
+     - ``clk``
+     - 809
+     - 513
+     - 6,985
+   * - 2
+     - ``clk``
+     - 807
+     - 516
+     - 6,972
+   * - 3
+     - ``ring_clk``
+     - 157
+     - 482
+     - 1,738
 
 RTL freeze
 ==========

@@ -188,8 +188,11 @@ result routing-layers [expr {[llength $above] == 0 && $max_routing_layer eq $lim
 
 # scan chains
 # Each chain runs from scan_in[c] to scan_out[c], through buffers and
-# inverters only between flops, every flop on the chain's clock, and every
-# scan flop on exactly one chain with SE on scan_en.
+# inverters only between flops, every flop on the chain's clock. Every flop
+# is on exactly one chain: a scan flop by SI, with SE on scan_en, and a
+# reset flop by a scan gate on D whose other input is scan_en. A second stage
+# that the scan stage marked sits right behind its own first stage, and one
+# without SI takes the chain through its D.
 proc clock_root {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
@@ -218,6 +221,45 @@ proc clock_root {net} {
   return ""
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc on_scan_enable {net} {
+  global scan_enable
+  while {$net ne $scan_enable} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc gated_flop {gate} {
+  set flop ""
+  set enabled 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[string match DFF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+          set flop [$load getInst]
+        }
+      }
+    } elseif {[$iterm isInputSignal] && [on_scan_enable [$iterm getNet]]} {
+      set enabled 1
+    }
+  }
+  return [expr {$enabled ? $flop : ""}]
+}
+
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -237,44 +279,36 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match DFF* $master]} {
+        if {$pin eq "D" && [odb::dbStringProperty_find $inst scan_leader] ne "NULL"} {
+          lappend found $inst
+        }
+      } elseif {![string match SDF* $master] && [set flop [gated_flop $inst]] ne ""} {
+        lappend found $flop
       }
     }
   }
   return $found
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_flops {}
-set plain_flops 0
+set flops 0
 set bad_enable 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
-    incr plain_flops
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr flops
   }
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend scan_flops [$inst getName]
-    set net [[$inst findITerm SE] getNet]
-    while {$net ne $scan_enable} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        incr bad_enable
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
+  if {[string match SDF* $master] && ![on_scan_enable [[$inst findITerm SE] getNet]]} {
+    incr bad_enable
   }
 }
 
-set stitched {}
+set stitched [dict create]
 set chain_faults {}
 foreach chain $scan_chains {
   lassign $chain index clock
@@ -294,13 +328,13 @@ foreach chain $scan_chains {
       }
       break
     }
-    set flop [$load getInst]
-    set last [$flop getName]
-    if {$last in $stitched} {
-      lappend chain_faults "chain $index meets $last a second time"
+    set flop $load
+    if {[dict exists $stitched [$flop getName]]} {
+      lappend chain_faults "chain $index meets [$flop getName] a second time"
       break
     }
-    lappend stitched $last
+    dict set stitched [$flop getName] $last
+    set last [$flop getName]
     incr length
     set root [clock_root [[$flop findITerm CLK] getNet]]
     if {$root ne $clock} {
@@ -310,9 +344,21 @@ foreach chain $scan_chains {
   }
   puts "     chain $index on $clock: $length flops"
 }
-set unstitched [expr {[llength $scan_flops] - [llength $stitched]}]
-result scan-chains [expr {[llength $chain_faults] == 0 && $unstitched == 0 && $bad_enable == 0}] \
-  "[llength $scan_flops] scan flops, $plain_flops plain, $unstitched off every chain, $bad_enable SE pins not on scan_en [join [lrange $chain_faults 0 5] {, }]"
+
+# second stages
+set misplaced_stages 0
+foreach inst [$block getInsts] {
+  set leader [odb::dbStringProperty_find $inst scan_leader]
+  if {$leader ne "NULL" && (![dict exists $stitched [$inst getName]] ||
+      [dict get $stitched [$inst getName]] ne [$leader getValue])} {
+    incr misplaced_stages
+    lappend chain_faults "[$inst getName] not right behind [$leader getValue]"
+  }
+}
+
+set plain [expr {$flops - [dict size $stitched]}]
+result scan-chains [expr {[llength $chain_faults] == 0 && $plain == 0 && $bad_enable == 0}] \
+  "$flops flops, $plain plain or off every chain, $misplaced_stages second stages not behind their first, $bad_enable SE pins not on scan_en [join [lrange $chain_faults 0 5] {, }]"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

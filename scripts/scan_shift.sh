@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 target=${1:-all}
-out=build/scan_shift
+out=${SCAN_SHIFT_OUT:-build/scan_shift}
 tile_db=${TILE_DB:-build/cdr_lane/final.odb}
 top_db=${TOP_DB:-build/alkaid_cdr/final.odb}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -140,14 +140,15 @@ top() {
 }
 
 # faulty tiles made from the real one, each of which must fail for its own reason
-# A cut chain or two swapped scan inputs must stop the trace. A flop that
-# captures its functional input leaves the chains whole, so the trace passes
-# and every simulation must fail.
+# A cut chain or two swapped scan inputs must stop the trace, and so must a
+# flop left plain beside whole chains. A flop that captures its functional
+# input leaves the chains whole, so the trace passes and every simulation
+# must fail.
 faulty() {
   mkdir -p $out/faulty
   netlist "$tile_db" $out/faulty/cdr_lane.v
   local escaped=0
-  for fault in cut swap enable; do
+  for fault in cut swap plain enable; do
     local dir=$out/faulty/$fault
     mkdir -p "$dir"
     python3 tests/cases/scan_shift_bad/make_faulty.py "$fault" $out/faulty/cdr_lane.v "$dir/cdr_lane.v" ||
@@ -159,9 +160,12 @@ faulty() {
     local expected=0
     case $fault in
       cut)
-        grep -q "TRACE FAIL chain [0-9]: cut" "$report" && grep -q "scan flops are on no chain" "$report" &&
+        grep -q "TRACE FAIL chain [0-9]: cut" "$report" && grep -q "flops are on no chain" "$report" &&
           expected=1 ;;
       swap) grep -q "TRACE FAIL chain [0-9]: \(ends at\|reaches\|cut\)" "$report" && expected=1 ;;
+      plain)
+        grep -q "TRACE FAIL 1 of [0-9]* flops are on no chain" "$report" && ! grep -q "TRACE FAIL chain" "$report" &&
+          expected=1 ;;
       enable)
         local runs failures
         runs=$(grep -c "^cdr_lane: \(icarus\|verilator\)" "$report")

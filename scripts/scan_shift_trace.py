@@ -10,6 +10,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bhdoBHDO][0-9a-fA-FxXzZ_]+|
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 INVERTING = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+FLOP = re.compile(r"^(SDF|DFF)")
+RESET_FLOP = re.compile(r"^DFFASR")
+SCAN_GATE = re.compile(r"^NAND2")
 CLOCK_GATE = re.compile(r"^ICG")
 CHAINS = 4
 CHAIN_CLOCKS = {0: "clk", 1: "clk", 2: "clk", 3: "ring_clk"}
@@ -328,8 +331,39 @@ def clock_source(connectivity, directions, net, sink):
 
 # chains
 
+def on_scan_enable(connectivity, net):
+    """Whether a net is scan_en, through buffers."""
+    for _ in range(10000):
+        source = connectivity.driver_of(net) if net is not None else None
+        if source is None:
+            return False
+        if source[0] == "port":
+            return source[1] == "scan_en"
+        _, instance, _ = source
+        if not PASS_THROUGH.match(connectivity.cells[instance]) or INVERTING.match(connectivity.cells[instance]):
+            return False
+        net = connectivity.net(instance, "A")
+    raise TraceError("scan_en trace does not end")
+
+
+def gated_flop(connectivity, instance, pin):
+    """The reset flop behind a scan gate, a NAND2 of scan_en and the chain."""
+    cell = connectivity.cells[instance]
+    if not SCAN_GATE.match(cell):
+        return None
+    others = [other for other in connectivity.pins[instance] if other not in (pin, "Y")]
+    if len(others) != 1 or not on_scan_enable(connectivity, connectivity.net(instance, others[0])):
+        return None
+    for load, load_pin in connectivity.loads_of(connectivity.net(instance, "Y")):
+        if RESET_FLOP.match(connectivity.cells[load]) and load_pin == "D":
+            return load
+    return None
+
+
 def scan_loads(connectivity, directions, net, submodules, scan_outputs):
-    """Scan loads reached from a net through buffers and inverters."""
+    """Scan loads reached from a net through buffers and inverters. A reset
+    flop is reached through its scan gate, which inverts in shift, or as a
+    second stage through its D."""
     found = []
     frontier = [(connectivity.find(net), 0, 0)]
     seen = set()
@@ -346,6 +380,10 @@ def scan_loads(connectivity, directions, net, submodules, scan_outputs):
             cell = connectivity.cells[instance]
             if SCAN_FLOP.match(cell) and pin == "SI":
                 found.append(("flop", instance, cell, parity, buffers))
+            elif RESET_FLOP.match(cell) and pin == "D":
+                found.append(("flop", instance, cell, parity, buffers))
+            elif flop := gated_flop(connectivity, instance, pin):
+                found.append(("flop", flop, connectivity.cells[flop], parity ^ 1, buffers))
             elif cell in submodules and re.match(r"^scan_in\[\d+\]$", pin):
                 found.append(("tile", instance, pin, parity, buffers))
             elif PASS_THROUGH.match(cell) and pin == "A":
@@ -426,10 +464,11 @@ def trace_level(connectivity, directions, submodules, sub_chains):
                       edges=sorted(edges), tiles=tiles)
         chains.append(result)
 
-    # every scan flop and every tile on the chains
-    stray = [instance for cell, instance, _ in module.instances if SCAN_FLOP.match(cell) and instance not in owner]
+    # every flop and every tile on the chains
+    every_flop = [instance for cell, instance, _ in module.instances if FLOP.match(cell)]
+    stray = [instance for instance in every_flop if instance not in owner]
     if stray:
-        problems.append(f"{len(stray)} scan flops are on no chain ({', '.join(stray[:3])}, ...)")
+        problems.append(f"{len(stray)} of {len(every_flop)} flops are on no chain ({', '.join(stray[:3])}, ...)")
     tile_names = [instance for cell, instance, _ in module.instances if cell in submodules]
     for result in chains:
         passed = [entry.split(":")[0] for entry in result["tiles"]]

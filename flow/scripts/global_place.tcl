@@ -39,10 +39,11 @@ remove_buffers
 global_placement -density $place_density -timing_driven -routability_driven
 
 # scan chains
-# The scan flops of each clock are split by x into groups of equal count,
-# one group a chain. A chain snakes through columns of its group from the
-# south edge to the north edge, an odd number of columns, so that it starts
-# near its scan_in and ends near its scan_out.
+# The flops of each clock are split by x into groups of equal count, one
+# group a chain. A chain snakes through columns of its group from the south
+# edge to the north edge, an odd number of columns, so that it starts near
+# its scan_in and ends near its scan_out. A synchronizer's second stage is
+# left out of the split and stitched right behind its first stage.
 proc chain_order {flops columns} {
   set xs {}
   foreach flop $flops {
@@ -74,12 +75,34 @@ proc output_net {iterm name} {
   return $net
 }
 
+set followers [dict create]
+foreach inst [$block getInsts] {
+  set leader [odb::dbStringProperty_find $inst scan_leader]
+  if {$leader ne "NULL"} {
+    dict set followers [$block findInst [$leader getValue]] $inst
+  }
+}
+
+proc with_followers {flops} {
+  global followers
+  set order {}
+  foreach flop $flops {
+    lappend order $flop
+    while {[dict exists $followers $flop]} {
+      set flop [dict get $followers $flop]
+      lappend order $flop
+    }
+  }
+  return $order
+}
+
 set scan_flops [dict create]
 foreach clock [all_clocks] {
   set flops {}
   foreach inst [get_cells [all_registers -clock $clock -edge_triggered]] {
     set flop [sta::sta_to_db_inst $inst]
-    if {[string match SDF* [[$flop getMaster] getName]]} {
+    if {[regexp {^(SDF|DFF)} [[$flop getMaster] getName]] &&
+        [odb::dbStringProperty_find $flop scan_leader] eq "NULL"} {
       lappend flops [list [lindex [$flop getLocation] 0] $flop]
     }
   }
@@ -108,10 +131,28 @@ foreach chain $scan_chains {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $net
   }
+
+  # A second stage takes its scan input from its own D, so that the first
+  # stage still drives one net. A reset flop's scan input is its NAND2
+  # scan gate, whose other input is scan_en.
   set length 0
-  foreach flop [chain_order $members $columns] {
-    [$flop findITerm SI] connect $net
-    set net [output_net [$flop findITerm QN] "scan_chain${index}_[incr length]"]
+  foreach flop [with_followers [chain_order $members $columns]] {
+    incr length
+    set scan_input [$flop findITerm SI]
+    if {[odb::dbStringProperty_find $flop scan_leader] ne "NULL"} {
+      if {$scan_input ne "NULL"} {
+        $scan_input connect [[$flop findITerm D] getNet]
+      }
+    } elseif {$scan_input ne "NULL"} {
+      $scan_input connect $net
+    } else {
+      foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [[$iterm getInst] findITerm B] connect $net
+        }
+      }
+    }
+    set net [output_net [$flop findITerm QN] "scan_chain${index}_$length"]
   }
 
   # scan_out is tied low in the RTL; the tie keeps its other loads

@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # A flop whose data comes from a flop of another clock, within a few gates
 # (a reset synchronizer's test bypass sits on one such path), and whose
 # output reaches exactly one flop through inverters or buffers, is the first
-# stage of a synchronizer. It stays a plain flop, so that it feeds its
-# second stage and nothing else.
+# stage of a synchronizer. It becomes a scan flop like any other, and its
+# second stage is marked to follow it on the chain, so that the first stage
+# still feeds its second stage and nothing else.
 set domain [dict create]
 foreach clock [all_clocks] {
   foreach inst [get_cells [all_registers -clock $clock -edge_triggered]] {
@@ -68,7 +69,7 @@ proc cone_flops {net depth} {
   return $found
 }
 
-set first_stages {}
+set leaders [dict create]
 dict for {name clock} $domain {
   set inst [$block findInst $name]
   if {[$inst findITerm D] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
@@ -85,30 +86,28 @@ dict for {name clock} $domain {
   }
   set load [through_buffers [[$inst findITerm QN] getNet]]
   if {$load ne "" && [[$load getMTerm] getName] eq "D" && [dict exists $domain [[$load getInst] getName]]} {
-    lappend first_stages $name
+    dict set leaders [[$load getInst] getName] $name
   }
 }
 
 # swap
 # SDFHx1 has only QN, like the DFFHQN that synthesis maps to, so D, CLK and
 # QN keep their nets and the chains invert. SE goes to scan_en, SI is left
-# open until the chains are stitched after placement. Flops with an
-# asynchronous set or reset have no scan twin and stay plain.
+# open until the chains are stitched after placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
-set kept {}
+set asynchronous {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master] && ![regexp {^DFFHQNx} $master]} {
-    lappend kept "$name $master"
+  if {[regexp {^DFFASRHQNx} $master]} {
+    lappend asynchronous $inst
     continue
+  }
+  if {[regexp {^DFF} $master] && ![regexp {^DFFHQNx} $master]} {
+    error "$name: no scan flop for $master"
   }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    continue
-  }
-  if {$name in $first_stages} {
-    lappend kept "$name $master (synchronizer first stage)"
     continue
   }
   set connections {}
@@ -125,11 +124,70 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# flops with an asynchronous reset
+# The kit has no scan flop with an asynchronous reset. A reset synchronizer's
+# first stage loads a constant 1, so its scan multiplexer reduces to a NAND2
+# of scan_en and the chain, whose free input is stitched after placement.
+# The gate's name keeps clear of the stage* patterns of the SDC. The second
+# stage already loads the first stage's output, so it follows the first
+# stage on the chain and shifts through its own D.
+set gated 0
+foreach inst $asynchronous {
+  set name [$inst getName]
+  set data [[$inst findITerm D] getNet]
+  set driver ""
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
+    set base [regsub {\$.*} $name {}]
+    set gate [odb::dbInst_create $block [$db findMaster NAND2x1_ASAP7_75t_$flavour] \
+      [regsub {[^/]*$} $base {scan_gate_&}]]
+    set gated_data [odb::dbNet_create $block [regsub {[^/]*$} $base {scan_data_&}]]
+    [$inst findITerm D] disconnect
+    [$inst findITerm D] connect $gated_data
+    [$gate findITerm Y] connect $gated_data
+    [$gate findITerm A] connect $scan_enable
+    if {[llength [$data getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $data
+    }
+    incr gated
+    continue
+  }
+  set source $driver
+  while {$source ne "" && [regexp {^(INV|BUF)} [[[$source getInst] getMaster] getName]]} {
+    set source_net [[[$source getInst] findITerm A] getNet]
+    set source ""
+    foreach iterm [$source_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+  }
+  set leader [expr {$source eq "" ? "" : [[$source getInst] getName]}]
+  if {$leader eq "" || [[$source getMTerm] getName] ne "QN" || ![dict exists $domain $leader] ||
+      [dict get $domain $leader] ne [dict get $domain $name] ||
+      [through_buffers [$source getNet]] ne [$inst findITerm D]} {
+    error "$name: an asynchronous reset flop that is neither a synchronizer's first nor its second stage"
+  }
+  dict set leaders $name $leader
+}
+
+# second stages
+# Each second stage carries the name of the flop that it follows on the chain.
+dict for {follower leader} $leaders {
+  odb::dbStringProperty_create [$block findInst $follower] scan_leader $leader
+}
 global_connect
 
-puts "scan: $swapped flops swapped, [llength $kept] kept plain"
-foreach line [lsort $kept] {
-  puts "scan: plain $line"
+puts "scan: $swapped flops swapped, $gated scan gates on reset flops, [dict size $leaders] second stages"
+dict for {follower leader} $leaders {
+  puts "scan: $follower follows $leader"
 }
 
 write_db $::env(STAGE_OUTPUT)

@@ -23,10 +23,16 @@ estimate_parasitics -placement
 repair_design
 
 # scan chains
-# Chains 0 to 2 take the top's clk flops and chain 3 its ring_clk flops. The
-# RTL runs every chain from scan_in through tile 0 to tile 7 and on to
-# scan_out, so each lane's own flops are stitched into the link that enters
-# that lane's tile. Every segment then stays within its lane.
+# The RTL runs chain c from scan_in[c] through tiles 0 to 7 to scan_out[c].
+# The tiles keep exactly those links, so that their scan pins match the RTL,
+# and the top's own flops go between tile 7's scan_out[c] and the port. The
+# clk flops are split by height into three groups of equal count for chains
+# 0 to 2, and chain 3 takes the ring_clk flops. Both ends of a chain lie at
+# the east end of the die, so each chain runs west through its flops above
+# the middle of their height range and back east through those below, in
+# columns 5 um wide that it crosses alternately up and down. A
+# synchronizer's second stage follows its own first stage.
+set column_width 5.0
 
 # Follows a clock net back through clock gates to the clock port.
 proc clock_root {net} {
@@ -58,112 +64,158 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# scan flops by lane and clock
-# A flop belongs to the lane whose tile and channel span its x position.
-set chain_flops [dict create]
-set clock_chains {clk {0 1 2} ring_clk {3}}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+# Half of a pass, in columns from west to east or back, each crossed in the
+# other direction from the last.
+proc pass_order {flops westward} {
+  global column_width
+  set step [ord::microns_to_dbu $column_width]
+  set keyed {}
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    set column [expr {$westward ? -($x / $step) : $x / $step}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $flop]
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {![dict exists $clock_chains $root]} {
-    error "[$inst getName]: clock traced to '$root'"
+  set order {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    lappend order [lindex $entry 2]
   }
-  lassign [inst_center $inst] x y
-  set lane [expr {int(floor(([ord::dbu_to_microns $x] - $end_channel + $channel / 2) / $lane_pitch))}]
-  set lane [expr {min(7, max(0, $lane))}]
-  dict lappend chain_flops "$root $lane" [list $x $inst]
+  return $order
 }
 
-# tiles by lane
-set tiles {}
+proc loop_order {flops} {
+  set ys [lmap flop $flops {lindex [inst_center $flop] 1}]
+  set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set upper {}
+  set lower {}
+  foreach flop $flops y $ys {
+    if {$y > $middle} {
+      lappend upper $flop
+    } else {
+      lappend lower $flop
+    }
+  }
+  return [concat [pass_order $upper 1] [pass_order $lower 0]]
+}
+
+set followers [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cdr_lane"} {
-    regexp {lanes\\?\[(\d+)\\?\]} [$inst getName] -> lane
-    dict set tiles $lane $inst
+  set leader [odb::dbStringProperty_find $inst scan_leader]
+  if {$leader ne "NULL"} {
+    dict set followers [$block findInst [$leader getValue]] $inst
+  }
+}
+
+proc with_followers {flops} {
+  global followers
+  set order {}
+  foreach flop $flops {
+    lappend order $flop
+    while {[dict exists $followers $flop]} {
+      set flop [dict get $followers $flop]
+      lappend order $flop
+    }
+  }
+  return $order
+}
+
+# flops by clock
+set flops {clk {} ring_clk {}}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flop_count
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $root]} {
+    error "[$inst getName]: clock traced to '$root'"
+  }
+  if {[odb::dbStringProperty_find $inst scan_leader] eq "NULL"} {
+    dict lappend flops $root [list [lindex [inst_center $inst] 1] $inst]
+  }
+}
+set groups {}
+set clk_flops [lsort -integer -index 0 [dict get $flops clk]]
+for {set chain 0} {$chain < 3} {incr chain} {
+  set first [expr {$chain * [llength $clk_flops] / 3}]
+  set last [expr {($chain + 1) * [llength $clk_flops] / 3 - 1}]
+  lappend groups $chain clk [lmap entry [lrange $clk_flops $first $last] {lindex $entry 1}]
+}
+lappend groups 3 ring_clk [lmap entry [dict get $flops ring_clk] {lindex $entry 1}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cdr_lane" && [regexp {lanes\\?\[7\\?\]} [$inst getName]]} {
+    set tile $inst
   }
 }
 
 # stitching
-# Within a lane the chain runs nearest neighbour first from the link's
-# source. The clk flops of a lane are split west to east among chains 0 to 2.
+# The loads of tile 7's scan_out[c], the port's buffer, move to the end of
+# the chain. A second stage takes its scan input from its own D, so that the
+# first stage still drives one net. A reset flop's scan input is its NAND2
+# scan gate, whose other input is scan_en.
 set stitched 0
-for {set lane 0} {$lane < 8} {incr lane} {
-  set tile [dict get $tiles $lane]
-  dict for {root chains} $clock_chains {
-    set flops {}
-    if {[dict exists $chain_flops "$root $lane"]} {
-      set flops [lsort -integer -index 0 [dict get $chain_flops "$root $lane"]]
-    }
-    set share [expr {int(ceil([llength $flops] / double([llength $chains])))}]
-    set first 0
-    foreach chain $chains {
-      set group [lrange $flops $first [expr {$first + $share - 1}]]
-      incr first $share
-      set tile_input [$tile findITerm "scan_in\[$chain\]"]
-      set link [$tile_input getNet]
-      if {![llength $group]} {
-        continue
-      }
-      set source [$link getBTerms]
-      if {[llength $source]} {
-        lassign [[lindex $source 0] getFirstPinLocation] found at_x at_y
-      } else {
-        foreach iterm [$link getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lassign [iterm_center $iterm] at_x at_y
-          }
-        }
-      }
-      set remaining {}
-      foreach entry $group {
-        lappend remaining [lindex $entry 1]
-      }
-      set order {}
-      while {[llength $remaining]} {
-        set best -1
-        set best_distance 0
-        set index 0
-        foreach inst $remaining {
-          lassign [inst_center $inst] x y
-          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
-          if {$best < 0 || $distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-          }
-          incr index
-        }
-        set inst [lindex $remaining $best]
-        lappend order $inst
-        set remaining [lreplace $remaining $best $best]
-        lassign [inst_center $inst] at_x at_y
-      }
-      $tile_input disconnect
-      foreach inst $order {
-        [$inst findITerm SI] connect $link
-        set output [$inst findITerm QN]
-        set link [$output getNet]
-        if {$link eq "NULL"} {
-          set link [odb::dbNet_create $block "scan_chain${chain}_lane${lane}_[incr stitched]"]
-          $output connect $link
-        } else {
-          incr stitched
-        }
-      }
-      $tile_input connect $link
-      puts [format "chain %d lane %d: %d flops, %s to %s" $chain $lane [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+foreach {chain clock members} $groups {
+  set net [[$tile findITerm "scan_out\[$chain\]"] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
+  set ports [$net getBTerms]
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach port $ports {
+    $port disconnect
+  }
+
+  set order [with_followers [loop_order $members]]
+  lassign [iterm_center [$tile findITerm "scan_out\[$chain\]"]] at_x at_y
+  set wire 0
+  set length 0
+  foreach flop $order {
+    incr length
+    set scan_input [$flop findITerm SI]
+    if {[odb::dbStringProperty_find $flop scan_leader] ne "NULL"} {
+      if {$scan_input ne "NULL"} {
+        $scan_input connect [[$flop findITerm D] getNet]
+      }
+    } elseif {$scan_input ne "NULL"} {
+      $scan_input connect $net
+    } else {
+      foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [[$iterm getInst] findITerm B] connect $net
+        }
+      }
+    }
+    lassign [inst_center $flop] x y
+    set wire [expr {$wire + abs($x - $at_x) + abs($y - $at_y)}]
+    set at_x $x
+    set at_y $y
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_$length"]
+      $output connect $net
+    }
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  foreach port $ports {
+    $port connect $net
+  }
+  incr stitched $length
+  puts [format "scan: chain %d on %s, %d flops after tile 7, %s to %s, %.0f um between flops" \
+    $chain $clock $length [[lindex $order 0] getName] [[lindex $order end] getName] [ord::dbu_to_microns $wire]]
 }
 
-# every scan flop on a chain
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
-    error "[$inst getName] is on no chain"
-  }
+if {$stitched != $flop_count} {
+  error "$stitched of $flop_count flops stitched"
 }
-puts "scan chains: $stitched flops stitched"
 
 write_db $::env(STAGE_OUTPUT)

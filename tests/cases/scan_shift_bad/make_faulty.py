@@ -6,6 +6,8 @@ cut     the scan input of one flop is moved to an undriven net, so that its
 swap    the scan inputs of two flops are exchanged
 enable  the scan enable of one flop is tied low, so that it captures its
         functional input while the chain shifts, with the chain intact
+plain   one flop goes back to a plain flop, and the flop after it on the
+        chain takes its scan input, so that every chain is whole
 """
 
 import re
@@ -39,6 +41,30 @@ elif fault == "swap":
             + pin.sub(lambda _: first.group(), other_instance) + text[other_end:])
     open(target, "w").write(text)
     print(f"make_faulty: swap at {victim} and {other}")
+    sys.exit(0)
+elif fault == "plain":
+    # the first flop from the middle of the name order whose successor on
+    # the chain reads its output directly
+    names = sorted(flops)
+    for victim in names[len(names) // 2:] + names[:len(names) // 2]:
+        start = flops[victim]
+        end = text.index(";", start)
+        instance = text[start:end]
+        output = re.search(r"\.QN\(([^()]*)\)", instance).group(1).strip()
+        scan_input = re.search(r"\.SI\(([^()]*)\)", instance).group(1).strip()
+        successor = re.compile(r"\.SI\(" + re.escape(output) + r"\s*\)")
+        if len(successor.findall(text)) == 1:
+            break
+    else:
+        sys.exit("make_faulty: no flop whose successor reads its output directly")
+    size = re.match(r"SDFHx(\d)_ASAP7_75t_(\w+)", instance.strip()).groups()
+    plain = re.sub(r"^(\s*)SDFHx\d_ASAP7_75t_\w+", r"\1DFFHQNx%s_ASAP7_75t_%s" % size, instance)
+    plain = re.sub(r",\s*\.SE\([^()]*\)", "", plain)
+    plain = re.sub(r",\s*\.SI\([^()]*\)", "", plain)
+    text = text[:start] + plain + text[end:]
+    text = successor.sub(lambda _: f".SI({scan_input} )", text)
+    open(target, "w").write(text)
+    print(f"make_faulty: plain at {victim}")
     sys.exit(0)
 elif fault == "enable":
     changed, count = re.subn(r"\.SE\([^()]*\)", ".SE(1'b0)", instance)
