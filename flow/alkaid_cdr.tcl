@@ -252,7 +252,7 @@ set scan_chains {}
 # clock trees
 # Each clock has its own trunk of SLVT BUFx16f, one lane pitch a hop (123.12
 # um of M6 for this tile), clk 2.7 um under the tile row and ring_clk one
-# row pair above it. A hop's wire is about a third of its delay, and an LVT
+# row pair under it. A hop's wire is about a third of its delay, and an LVT
 # BUFx12 every half pitch, the first layout's trunk, took 45 ps a hop. Each
 # end has a BUFx12f for the tile's pin and one for the lane's registers,
 # whose trees the tree builder makes from LVT buffers. BUFx4 delays the
@@ -265,10 +265,18 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx8_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set hold_margin 10
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+# Clusters of 20 within 40 um and BUFx4 in the trees left 131 clk pins over
+# sign-off's 60 ps of slew at TT in the first layout, so leaves are smaller
+# and no weaker than BUFx8.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+# The tile's views carry one clock-to-output table a pin, the late one, so
+# the earliest output of a tile comes 10 to 14 ps sooner in flat timing
+# than the top sees, and hold repair at the top keeps 15 ps in hand.
+set hold_margin 15
+set eco_hold_margin 15
 
 # The first tree left 1,544 hold misses, worst -123 ps, at ring-node frame
 # registers and scan inputs, where ring_clk arrives up to 250 ps apart along

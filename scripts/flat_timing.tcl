@@ -412,5 +412,60 @@ if {$mode eq "func" && $corner eq "SS"} {
   note "insertion measured"
 }
 
+# balance across the tile's edge
+# In every lane the top's own registers are balanced to the tile's
+# registers. The mean of each register's early and late arrival, over the
+# lane's top registers and over its tile's registers, may differ by at most
+# the balance limit, for each clock.
+set balance_limit 10.0
+if {$mode eq "func"} {
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set full [get_full_name $pin]
+    if {![regexp {^lanes\[([0-7])\]\.(tile/)?} $full -> lane tile]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![finite $late] || ![finite $early]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      set key "[get_name $clock] $lane [expr {$tile ne "" ? "tile" : "top"}]"
+      dict lappend sums $key [expr {($late + $early) / 2.0}]
+    }
+  }
+  foreach name {clk ring_clk} {
+    set worst 0.0
+    set worst_lane ""
+    set missing 0
+    for {set lane 0} {$lane < 8} {incr lane} {
+      if {![dict exists $sums "$name $lane tile"] || ![dict exists $sums "$name $lane top"]} {
+        incr missing
+        continue
+      }
+      set means {}
+      foreach side {tile top} {
+        set values [dict get $sums "$name $lane $side"]
+        lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+      set difference [expr {[lindex $means 0] - [lindex $means 1]}]
+      if {abs($difference) >= abs($worst)} {
+        set worst $difference
+        set worst_lane $lane
+      }
+    }
+    if {!$annotated} {
+      result "balance $name" 0 "not measured: clocks ideal in a development run"
+    } elseif {$missing} {
+      result "balance $name" 0 "$missing lanes without registers of $name on both sides"
+    } else {
+      result "balance $name" [expr {abs($worst) <= $balance_limit}] \
+        "tile minus top mean arrival at most [ps $worst] ps (lane $worst_lane), limit [ps $balance_limit] ps"
+    }
+  }
+  note "balance measured"
+}
+
 note "full paths in $report"
 finish

@@ -20,8 +20,16 @@ step() {
   tail -3 "build/signoff_logs/$name.log"
 }
 
-step signoff_cdr_lane signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane
-step signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml --out build/signoff/alkaid_cdr
+# RELEASE=1 runs the main configurations with the release bars.
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+
+step signoff_cdr_lane signoff run signoff/cdr_lane.toml "${release[@]}" --out build/signoff/cdr_lane
+step signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml "${release[@]}" --out build/signoff/alkaid_cdr
+step signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml --out build/signoff/cdr_lane_lock
+step signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml --out build/signoff/alkaid_cdr_lock
 step four_state make four-state
 step four_state_bad make four-state-bad
 step loop_latency make loop-latency
@@ -32,6 +40,9 @@ step flat_timing make flat-timing
 step flat_timing_bad make flat-timing-bad
 step physical_figures make physical-figures
 step physical_figures_bad make physical-figures-bad
+step check_views make check-views
+step check_views_bad make check-views-bad
+step manifest_bad make manifest-bad
 
 printf '%s\n' "${results[@]}"
 echo "$failed steps failed"

@@ -31,8 +31,11 @@ foreach role {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# A margin of 5 ps covers the step from this extraction to sign-off's.
-set eco_hold_margin 5
+# A margin of 5 ps covers the step from this extraction to sign-off's. A
+# level may ask for more.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 5
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

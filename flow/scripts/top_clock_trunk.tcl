@@ -118,7 +118,10 @@ proc build_trunk {clock prefix trunk_y x_offset} {
     foreach branch_side {-1 1} {
       set branch_x [expr {$centre + 2 * $side * $lane_pitch + $branch_side * $lane_pitch}]
       set branch_name [string map {- m} ${prefix}_branch_[expr {round(($branch_x - $centre) / $lane_pitch)}]]
-      set branch [add_buffer $branch_name $clock_trunk_buffer [expr {$branch_x + $x_offset}] $trunk_y]
+      # The branches one pitch from the middle would sit on the spine's
+      # first buffers, so every branch moves 2 um towards its driver.
+      set shift [expr {-$branch_side * 2.0}]
+      set branch [add_buffer $branch_name $clock_trunk_buffer [expr {$branch_x + $x_offset + $shift}] $trunk_y]
       lappend branches $branch
       lappend ends [list $branch $branch_x]
     }
@@ -153,10 +156,11 @@ proc build_trunk {clock prefix trunk_y x_offset} {
   return $lane_nets
 }
 
-# clk runs 2.7 um under the tile row and ring_clk 1.08 um higher, both
-# with SLVT buffers, which cost a few dozen cells of the SLVT share.
+# clk runs 2.7 um under the tile row and ring_clk two rows lower, both with
+# SLVT buffers, which cost a few dozen cells of the SLVT share. The rows end
+# 2 um under the tiles, so the highest free row starts 2.43 um under them.
 set clk_lanes [build_trunk clk clock_trunk [expr {$tile_y - $clock_trunk_depth}] 0.0]
-set ring_lanes [build_trunk ring_clk ring_trunk [expr {$tile_y - $clock_trunk_depth + 1.08}] 1.0]
+set ring_lanes [build_trunk ring_clk ring_trunk [expr {$tile_y - $clock_trunk_depth - 0.54}] 1.0]
 detailed_placement
 foreach inst [$block getInsts] {
   if {[regexp {^(clock|ring)_trunk_} [$inst getName]]} {

@@ -74,8 +74,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffe
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
 
 # SRAM clocks onto the register tree
-# Each SRAM takes the leaf net of the nearest register of its lane whose
-# clock comes from the lane's tap through buffers alone, not through a gate.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, in parallel
+# with the leaf buffer of the nearest register of its lane whose clock comes
+# from the lane's root through buffers alone, not through a gate. On that
+# register's leaf the SRAM's 25 fF pin slowed the leaf and its ADC
+# registers, one of which missed the port skew bar in the first layout.
 proc from_tap {net} {
   while {![string match clock_trunk_lane_*_net [$net getName]]} {
     set driver [$net getFirstOutput]
@@ -114,8 +117,16 @@ foreach iterm $sram_clocks {
   if {$best_net eq "NULL"} {
     error "no register clock net found for [$inst getName]"
   }
-  $iterm connect $best_net
-  puts "[$inst getName]: clock from [$best_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  set leaf [[$best_net getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clock_sram_$lane]
+  $buffer setLocation [expr {$sram_x_dbu - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 2.0]}] $sram_y_dbu
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_sram_${lane}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "[$inst getName]: clock beside [$leaf getName], whose registers are [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 
 set_propagated_clock [all_clocks]
@@ -128,34 +139,26 @@ estimate_parasitics -placement
 
 # registers balanced to the tiles
 # A tile's registers see its clock pin's latency plus the tile's own tree,
-# which its Liberty gives as the clock-tree path delay. The lane's registers
-# are balanced to that, the mean of the early and late values at the slow
-# corner, so that paths between the top's registers and the tile's see no
-# more skew than paths inside a tile. A chain of buffers goes ahead of the
-# earlier side's root, the lane's register root or the tile's tap: BUFx4
-# while the difference exceeds one of them, then one last buffer whose size
-# and Vt give the smallest difference that remains.
+# whose mean over the tile's registers at the slow corner the tile's views
+# give. The lane's registers are balanced to that, so that paths between
+# the top's registers and the tile's see no more skew than paths inside a
+# tile. A chain of buffers goes ahead of the earlier side's root, the lane's
+# register root or the tile's tap: BUFx4 while the difference exceeds one
+# of them, then one last buffer whose size and Vt give the smallest
+# difference that remains.
 
-# Mean of a clock pin's early and late clock-tree path delay in the tile's
-# slow view, in ps.
+# The tile's mean internal latency of a clock in ps.
 proc tile_internal_latency {clock} {
   global tile_views
-  set file [open $tile_views/cdr_lane_slow.lib]
-  set text [read $file]
+  set file [open $tile_views/cdr_lane_latency.txt]
+  set lines [split [read $file] "\n"]
   close $file
-  set start [string first "pin(\"$clock\")" $text]
-  if {$start < 0} {
-    error "no pin $clock in the tile's slow view"
-  }
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type;" $text $start]
-    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
-      error "no $type on the tile's $clock pin"
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
     }
-    lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  error "no latency of $clock in the tile's views"
 }
 
 # Mean slow-corner latency in ps of the clock pins of each lane, as

@@ -24,6 +24,35 @@ set views [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $views
 set role [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name ${design}_$role -cell_name $design $views/${design}_$role.lib
+
+# supplies
+# write_timing_model lists VDD and VSS as signal inputs. They become supply
+# pins with the corner's voltage, as in the kit's own Liberty.
+set file [open $views/${design}_$role.lib]
+set liberty [read $file]
+close $file
+set voltage [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]
+regsub {(nom_voltage +: [0-9.]+;\n)} $liberty "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" liberty
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern "pin\\(\"$net\"\\) \\{\n *direction : input;\n *capacitance : \[0-9.\]+;\n *\\}"
+  if {![regsub $pattern $liberty "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }" liberty]} {
+    error "no $net pin in the timing model"
+  }
+}
+set file [open $views/${design}_$role.lib w]
+puts -nonewline $file $liberty
+close $file
+
+# internal latency
+# The mean clock arrival at the block's registers, from its clock port, at
+# the slow corner. The top balances its own registers to it.
+if {$corner eq "SS"} {
+  set file [open $views/${design}_latency.txt w]
+  foreach clock [all_clocks] {
+    puts $file "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+  }
+  close $file
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
