@@ -1,0 +1,53 @@
+module alkaid_cdr_wrapper (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         ring_clk,
+  input  wire         ring_rst_n,
+  input  wire [383:0] adc_data,
+  output wire [127:0] pcs_data,
+  output wire [7:0]   pcs_valid,
+  input  wire         ring_in_valid,
+  input  wire         ring_in_write,
+  input  wire         ring_in_taken,
+  input  wire [5:0]   ring_in_hops,
+  input  wire [3:0]   ring_in_addr,
+  input  wire [15:0]  ring_in_data,
+  output wire         ring_out_valid,
+  output wire         ring_out_write,
+  output wire         ring_out_taken,
+  output wire [5:0]   ring_out_hops,
+  output wire [3:0]   ring_out_addr,
+  output wire [15:0]  ring_out_data,
+  input  wire         scan_en,
+  input  wire         test_mode,
+  input  wire [3:0]   scan_in,
+  output wire [3:0]   scan_out
+);
+
+  alkaid_cdr macro (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .adc_data       (adc_data),
+    .pcs_data       (pcs_data),
+    .pcs_valid      (pcs_valid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_taken  (ring_in_taken),
+    .ring_in_hops   (ring_in_hops),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_taken (ring_out_taken),
+    .ring_out_hops  (ring_out_hops),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+endmodule
