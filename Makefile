@@ -8,8 +8,9 @@ PERIOD_NS := 0.941
 TILE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cdr_lane.json'))['files']))")
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
-TILE_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('designs/cdr_lane.json'))['bench']['plusargs']))")
-TOP_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+# runs of the sign-off configurations and of the requirement-8 ones
+TILE_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for f in ('designs/cdr_lane.json', 'designs/cdr_lane_lock.json') for p in json.load(open(f))['bench']['plusargs']))")
+TOP_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for f in ('design.json', 'designs/alkaid_cdr_lock.json') for p in json.load(open(f))['bench']['plusargs']))" 2>/dev/null)
 
 .PHONY: all test cases model-check sim-cdr_lane sim-alkaid_cdr signoff-ci signoff views clean
 all: views
@@ -42,14 +43,9 @@ sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
 	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$t.log 2>&1; \
 	  echo "alkaid_cdr $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/alkaid_cdr.$$t.log | tail -1)"; done
 
-# the benches on faulty copies of the RTL, since no mutant run can stand in
-# while runs fail on requirement 8
-.PHONY: bench-bad four-state four-state-bad loop-latency loop-latency-bad
-bench-bad:
-	scripts/bench_bad.sh
-
 # four-state reset and loop latency checks in Icarus, the -bad targets pass
 # only when the check fails on its faulty copy of the RTL
+.PHONY: four-state four-state-bad loop-latency loop-latency-bad
 four-state:
 	scripts/four_state.sh
 
@@ -79,10 +75,14 @@ $(SIM_DIR):
 test:
 	scripts/test.sh
 
-# hand-off views of both levels
+# hand-off views of both levels and their manifest
+# Each level's folder is emptied first, so that the manifest check finds any
+# view that the flow no longer writes.
 HANDOFF := build/handoff
 views: alkaid_cdr-views
-	for level in cdr_lane alkaid_cdr; do \
+	rm -f $(HANDOFF)/MANIFEST
+	set -e; for level in cdr_lane alkaid_cdr; do \
+	  rm -rf $(HANDOFF)/$$level; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
@@ -90,6 +90,19 @@ views: alkaid_cdr-views
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
+	$(PYTHON) scripts/manifest.py $(HANDOFF)
+
+# the views as their users read them, on the folder that views wrote; each
+# -bad target passes only when its check fails on faulty views
+.PHONY: check-views check-views-bad manifest-bad
+check-views:
+	scripts/check_views.sh $(HANDOFF)
+
+check-views-bad:
+	tests/cases/check_views_bad/run.sh $(HANDOFF)
+
+manifest-bad:
+	tests/cases/manifest_bad/run.sh
 
 # both levels from the sources to GDS, the sign-off command and the
 # project's own checks; hours, outside CI

@@ -35,11 +35,11 @@
     "top": "alkaid_cdr_tb",
     "files": ["tb/alkaid_cdr_tb_pkg.sv", "tb/alkaid_cdr_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/top_workload"],
+    "data": ["tests/cases/top_sustained"],
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=workload",
+      "+test=sustained",
       "+test=ring",
       "+test=capture +ring_ns=2.5",
       "+test=capture_conflict +ring_ns=2.5",

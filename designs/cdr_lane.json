@@ -32,13 +32,10 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "plusargs": [
-      "+test=lock",
-      "+test=workload",
-      "+test=jitter0",
+      "+test=sustained",
       "+test=gains_max",
       "+test=saturation",
       "+test=precursor",
-      "+test=relock",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

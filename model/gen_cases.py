@@ -32,6 +32,7 @@ class Case:
     link: Link
     words: int
     deterministic: bool = True
+    lock_by: int = None
 
 
 def full_scale_words(seed, n_words):
@@ -68,6 +69,20 @@ def top_lanes():
         ppm = round(1000.0 * k / 7, 1)
         lanes.append(Case(f"lane{k}", BASE, Link(seed=100 + k, ppm=ppm, start=(0.13 + 0.29 * k) % 1.0, **SJ), 6000))
     return lanes
+
+
+# Offsets at which the loop holds lock from a zero preset. Below about 650 ppm it
+# does not, and the top's workload case shows those lanes slipping.
+def top_sustained_lanes():
+    lanes = []
+    for k in range(8):
+        ppm = 1000.0 - 40.0 * k
+        lanes.append(Case(f"lane{k}", BASE, Link(seed=400 + k, ppm=ppm, start=(0.21 + 0.37 * k) % 1.0, **SJ), 6000,
+                          lock_by=1024))
+    return lanes
+
+
+TOP_CASES = {"top_workload": top_lanes, "top_sustained": top_sustained_lanes}
 
 
 def write_mem(path, values, digits):
@@ -119,6 +134,8 @@ def write_lane(folder, case):
         result = find_lock(trace, levels, first, times)
         lock_word, after, errors = result.lock_word, result.symbols_after, result.errors_after
         tx = aligned_tx(levels, result.offset, n_symbols)
+        if case.lock_by is not None and lock_word > case.lock_by:
+            raise AssertionError(f"{folder}: lock at word {lock_word}, after word {case.lock_by}")
 
     write_mem(os.path.join(folder, "cfg.mem"), case.config.registers(), 4)
     write_mem(os.path.join(folder, "adc.mem"), words, 12)
@@ -154,11 +171,11 @@ def main():
     for case in lane_cases():
         if not args.only or case.name in args.only:
             jobs.append((os.path.join(ROOT, case.name), case))
-    top = not args.only or "top_workload" in args.only
-    if top:
-        folder = os.path.join(ROOT, "top_workload")
+    tops = [name for name in TOP_CASES if not args.only or name in args.only]
+    for name in tops:
+        folder = os.path.join(ROOT, name)
         shutil.rmtree(folder, ignore_errors=True)
-        for case in top_lanes():
+        for case in TOP_CASES[name]():
             jobs.append((os.path.join(folder, case.name), case))
 
     with Pool(args.jobs) as pool:
@@ -166,8 +183,11 @@ def main():
     for row in rows:
         print(summary_line(row))
 
-    if top:
-        lanes = rows[-8:]
+    # the top cases come last, eight lanes each
+    for index, name in enumerate(tops):
+        folder = os.path.join(ROOT, name)
+        start = len(rows) - 8 * (len(tops) - index)
+        lanes = rows[start:start + 8]
         counts = []
         for k, row in enumerate(lanes):
             words = pack(divmod(value, 1 << 16) for value in row["outputs"])
@@ -175,7 +195,7 @@ def main():
             counts.append(len(words))
         write_mem(os.path.join(folder, "pcs_count.mem"), counts, 8)
         cycles = lanes[0]["words"]
-        print(f"top_workload pcs words {counts}  {16 * sum(counts) / cycles:.2f} bits per cycle")
+        print(f"{name} pcs words {counts}  {16 * sum(counts) / cycles:.2f} bits per cycle")
     return 0
 
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The project's test command: model self-checks, the benches under sign-off,
+# The project's test command: model self-checks, the benches with coverage and
+# mutants under sign-off, the manifest check on faulty views,
 # the four-state and loop latency checks, each also on its faulty input, the
 # tile flow through placement with its checks, and the early sign-off runs.
 cd "$(dirname "$0")/.."
@@ -23,9 +24,9 @@ step() {
 }
 
 step model make model-check
-step tile_bench signoff run signoff/cdr_lane.toml --only lock,design,bench,coverage --out build/ci/signoff_cdr_lane
-step top_bench signoff run signoff/alkaid_cdr.toml --only lock,design,bench,coverage --out build/ci/signoff_alkaid_cdr
-step bench_bad make bench-bad
+step tile_bench signoff run signoff/cdr_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_cdr_lane
+step top_bench signoff run signoff/alkaid_cdr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_alkaid_cdr
+step manifest_bad make manifest-bad
 step four_state make four-state
 step four_state_bad make four-state-bad
 step loop_latency make loop-latency

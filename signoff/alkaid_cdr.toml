@@ -58,69 +58,70 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # The SoC's bumps lie over the macro as 16 um pads, VDD and VSS columns
-# taking turns every 25 um from x = 12.5 um, in rows at y = 21, 71 and 121 um,
-# so each rail's bumps are 50 um apart both ways. Each pad feeds the two M9
-# straps of its net 5 um either side of its centre. The derivation of the
-# pitch is in flow/alkaid_cdr.tcl. The points below are printed by
+# taking turns every 25 um, 40 columns centred on the die from x = 9.948 um
+# (VDD outermost at the west end, VSS at the east end), in rows at y = 21, 71
+# and 121 um, so each rail's bumps are 50 um apart both ways. Each pad feeds
+# the two M9 straps of its net 5 um either side of its centre. The derivation
+# of the pitch is in flow/alkaid_cdr.tcl. The points below are printed by
 # flow/scripts/top_bumps.tcl for the 994.896 x 142.02 um die.
 #
-# The workload run fails its error-free check under requirement 8, so the
-# final netlist's activity comes from the capture run, in which all eight
-# lanes carry traffic while every SRAM captures and is read back, here with
-# the ring at its specified 10 ns.
+# Activity comes from the sustained run, 6,000 words of channel traffic at 720
+# to 1,000 ppm in all eight lanes.
 [power]
-workload = "+test=capture +ring_ns=10"
+workload = "test=sustained"
 sources.VDD = [
-  ["M9", 7.5, 21.0], ["M9", 17.5, 21.0], ["M9", 7.5, 71.0], ["M9", 17.5, 71.0], ["M9", 7.5, 121.0], ["M9", 17.5, 121.0],
-  ["M9", 57.5, 21.0], ["M9", 67.5, 21.0], ["M9", 57.5, 71.0], ["M9", 67.5, 71.0], ["M9", 57.5, 121.0], ["M9", 67.5, 121.0],
-  ["M9", 107.5, 21.0], ["M9", 117.5, 21.0], ["M9", 107.5, 71.0], ["M9", 117.5, 71.0], ["M9", 107.5, 121.0], ["M9", 117.5, 121.0],
-  ["M9", 157.5, 21.0], ["M9", 167.5, 21.0], ["M9", 157.5, 71.0], ["M9", 167.5, 71.0], ["M9", 157.5, 121.0], ["M9", 167.5, 121.0],
-  ["M9", 207.5, 21.0], ["M9", 217.5, 21.0], ["M9", 207.5, 71.0], ["M9", 217.5, 71.0], ["M9", 207.5, 121.0], ["M9", 217.5, 121.0],
-  ["M9", 257.5, 21.0], ["M9", 267.5, 21.0], ["M9", 257.5, 71.0], ["M9", 267.5, 71.0], ["M9", 257.5, 121.0], ["M9", 267.5, 121.0],
-  ["M9", 307.5, 21.0], ["M9", 317.5, 21.0], ["M9", 307.5, 71.0], ["M9", 317.5, 71.0], ["M9", 307.5, 121.0], ["M9", 317.5, 121.0],
-  ["M9", 357.5, 21.0], ["M9", 367.5, 21.0], ["M9", 357.5, 71.0], ["M9", 367.5, 71.0], ["M9", 357.5, 121.0], ["M9", 367.5, 121.0],
-  ["M9", 407.5, 21.0], ["M9", 417.5, 21.0], ["M9", 407.5, 71.0], ["M9", 417.5, 71.0], ["M9", 407.5, 121.0], ["M9", 417.5, 121.0],
-  ["M9", 457.5, 21.0], ["M9", 467.5, 21.0], ["M9", 457.5, 71.0], ["M9", 467.5, 71.0], ["M9", 457.5, 121.0], ["M9", 467.5, 121.0],
-  ["M9", 507.5, 21.0], ["M9", 517.5, 21.0], ["M9", 507.5, 71.0], ["M9", 517.5, 71.0], ["M9", 507.5, 121.0], ["M9", 517.5, 121.0],
-  ["M9", 557.5, 21.0], ["M9", 567.5, 21.0], ["M9", 557.5, 71.0], ["M9", 567.5, 71.0], ["M9", 557.5, 121.0], ["M9", 567.5, 121.0],
-  ["M9", 607.5, 21.0], ["M9", 617.5, 21.0], ["M9", 607.5, 71.0], ["M9", 617.5, 71.0], ["M9", 607.5, 121.0], ["M9", 617.5, 121.0],
-  ["M9", 657.5, 21.0], ["M9", 667.5, 21.0], ["M9", 657.5, 71.0], ["M9", 667.5, 71.0], ["M9", 657.5, 121.0], ["M9", 667.5, 121.0],
-  ["M9", 707.5, 21.0], ["M9", 717.5, 21.0], ["M9", 707.5, 71.0], ["M9", 717.5, 71.0], ["M9", 707.5, 121.0], ["M9", 717.5, 121.0],
-  ["M9", 757.5, 21.0], ["M9", 767.5, 21.0], ["M9", 757.5, 71.0], ["M9", 767.5, 71.0], ["M9", 757.5, 121.0], ["M9", 767.5, 121.0],
-  ["M9", 807.5, 21.0], ["M9", 817.5, 21.0], ["M9", 807.5, 71.0], ["M9", 817.5, 71.0], ["M9", 807.5, 121.0], ["M9", 817.5, 121.0],
-  ["M9", 857.5, 21.0], ["M9", 867.5, 21.0], ["M9", 857.5, 71.0], ["M9", 867.5, 71.0], ["M9", 857.5, 121.0], ["M9", 867.5, 121.0],
-  ["M9", 907.5, 21.0], ["M9", 917.5, 21.0], ["M9", 907.5, 71.0], ["M9", 917.5, 71.0], ["M9", 907.5, 121.0], ["M9", 917.5, 121.0],
-  ["M9", 957.5, 21.0], ["M9", 967.5, 21.0], ["M9", 957.5, 71.0], ["M9", 967.5, 71.0], ["M9", 957.5, 121.0], ["M9", 967.5, 121.0],
+  ["M9", 4.948, 21.0], ["M9", 14.948, 21.0], ["M9", 4.948, 71.0], ["M9", 14.948, 71.0], ["M9", 4.948, 121.0], ["M9", 14.948, 121.0],
+  ["M9", 54.948, 21.0], ["M9", 64.948, 21.0], ["M9", 54.948, 71.0], ["M9", 64.948, 71.0], ["M9", 54.948, 121.0], ["M9", 64.948, 121.0],
+  ["M9", 104.948, 21.0], ["M9", 114.948, 21.0], ["M9", 104.948, 71.0], ["M9", 114.948, 71.0], ["M9", 104.948, 121.0], ["M9", 114.948, 121.0],
+  ["M9", 154.948, 21.0], ["M9", 164.948, 21.0], ["M9", 154.948, 71.0], ["M9", 164.948, 71.0], ["M9", 154.948, 121.0], ["M9", 164.948, 121.0],
+  ["M9", 204.948, 21.0], ["M9", 214.948, 21.0], ["M9", 204.948, 71.0], ["M9", 214.948, 71.0], ["M9", 204.948, 121.0], ["M9", 214.948, 121.0],
+  ["M9", 254.948, 21.0], ["M9", 264.948, 21.0], ["M9", 254.948, 71.0], ["M9", 264.948, 71.0], ["M9", 254.948, 121.0], ["M9", 264.948, 121.0],
+  ["M9", 304.948, 21.0], ["M9", 314.948, 21.0], ["M9", 304.948, 71.0], ["M9", 314.948, 71.0], ["M9", 304.948, 121.0], ["M9", 314.948, 121.0],
+  ["M9", 354.948, 21.0], ["M9", 364.948, 21.0], ["M9", 354.948, 71.0], ["M9", 364.948, 71.0], ["M9", 354.948, 121.0], ["M9", 364.948, 121.0],
+  ["M9", 404.948, 21.0], ["M9", 414.948, 21.0], ["M9", 404.948, 71.0], ["M9", 414.948, 71.0], ["M9", 404.948, 121.0], ["M9", 414.948, 121.0],
+  ["M9", 454.948, 21.0], ["M9", 464.948, 21.0], ["M9", 454.948, 71.0], ["M9", 464.948, 71.0], ["M9", 454.948, 121.0], ["M9", 464.948, 121.0],
+  ["M9", 504.948, 21.0], ["M9", 514.948, 21.0], ["M9", 504.948, 71.0], ["M9", 514.948, 71.0], ["M9", 504.948, 121.0], ["M9", 514.948, 121.0],
+  ["M9", 554.948, 21.0], ["M9", 564.948, 21.0], ["M9", 554.948, 71.0], ["M9", 564.948, 71.0], ["M9", 554.948, 121.0], ["M9", 564.948, 121.0],
+  ["M9", 604.948, 21.0], ["M9", 614.948, 21.0], ["M9", 604.948, 71.0], ["M9", 614.948, 71.0], ["M9", 604.948, 121.0], ["M9", 614.948, 121.0],
+  ["M9", 654.948, 21.0], ["M9", 664.948, 21.0], ["M9", 654.948, 71.0], ["M9", 664.948, 71.0], ["M9", 654.948, 121.0], ["M9", 664.948, 121.0],
+  ["M9", 704.948, 21.0], ["M9", 714.948, 21.0], ["M9", 704.948, 71.0], ["M9", 714.948, 71.0], ["M9", 704.948, 121.0], ["M9", 714.948, 121.0],
+  ["M9", 754.948, 21.0], ["M9", 764.948, 21.0], ["M9", 754.948, 71.0], ["M9", 764.948, 71.0], ["M9", 754.948, 121.0], ["M9", 764.948, 121.0],
+  ["M9", 804.948, 21.0], ["M9", 814.948, 21.0], ["M9", 804.948, 71.0], ["M9", 814.948, 71.0], ["M9", 804.948, 121.0], ["M9", 814.948, 121.0],
+  ["M9", 854.948, 21.0], ["M9", 864.948, 21.0], ["M9", 854.948, 71.0], ["M9", 864.948, 71.0], ["M9", 854.948, 121.0], ["M9", 864.948, 121.0],
+  ["M9", 904.948, 21.0], ["M9", 914.948, 21.0], ["M9", 904.948, 71.0], ["M9", 914.948, 71.0], ["M9", 904.948, 121.0], ["M9", 914.948, 121.0],
+  ["M9", 954.948, 21.0], ["M9", 964.948, 21.0], ["M9", 954.948, 71.0], ["M9", 964.948, 71.0], ["M9", 954.948, 121.0], ["M9", 964.948, 121.0],
 ]
 sources.VSS = [
-  ["M9", 32.5, 21.0], ["M9", 42.5, 21.0], ["M9", 32.5, 71.0], ["M9", 42.5, 71.0], ["M9", 32.5, 121.0], ["M9", 42.5, 121.0],
-  ["M9", 82.5, 21.0], ["M9", 92.5, 21.0], ["M9", 82.5, 71.0], ["M9", 92.5, 71.0], ["M9", 82.5, 121.0], ["M9", 92.5, 121.0],
-  ["M9", 132.5, 21.0], ["M9", 142.5, 21.0], ["M9", 132.5, 71.0], ["M9", 142.5, 71.0], ["M9", 132.5, 121.0], ["M9", 142.5, 121.0],
-  ["M9", 182.5, 21.0], ["M9", 192.5, 21.0], ["M9", 182.5, 71.0], ["M9", 192.5, 71.0], ["M9", 182.5, 121.0], ["M9", 192.5, 121.0],
-  ["M9", 232.5, 21.0], ["M9", 242.5, 21.0], ["M9", 232.5, 71.0], ["M9", 242.5, 71.0], ["M9", 232.5, 121.0], ["M9", 242.5, 121.0],
-  ["M9", 282.5, 21.0], ["M9", 292.5, 21.0], ["M9", 282.5, 71.0], ["M9", 292.5, 71.0], ["M9", 282.5, 121.0], ["M9", 292.5, 121.0],
-  ["M9", 332.5, 21.0], ["M9", 342.5, 21.0], ["M9", 332.5, 71.0], ["M9", 342.5, 71.0], ["M9", 332.5, 121.0], ["M9", 342.5, 121.0],
-  ["M9", 382.5, 21.0], ["M9", 392.5, 21.0], ["M9", 382.5, 71.0], ["M9", 392.5, 71.0], ["M9", 382.5, 121.0], ["M9", 392.5, 121.0],
-  ["M9", 432.5, 21.0], ["M9", 442.5, 21.0], ["M9", 432.5, 71.0], ["M9", 442.5, 71.0], ["M9", 432.5, 121.0], ["M9", 442.5, 121.0],
-  ["M9", 482.5, 21.0], ["M9", 492.5, 21.0], ["M9", 482.5, 71.0], ["M9", 492.5, 71.0], ["M9", 482.5, 121.0], ["M9", 492.5, 121.0],
-  ["M9", 532.5, 21.0], ["M9", 542.5, 21.0], ["M9", 532.5, 71.0], ["M9", 542.5, 71.0], ["M9", 532.5, 121.0], ["M9", 542.5, 121.0],
-  ["M9", 582.5, 21.0], ["M9", 592.5, 21.0], ["M9", 582.5, 71.0], ["M9", 592.5, 71.0], ["M9", 582.5, 121.0], ["M9", 592.5, 121.0],
-  ["M9", 632.5, 21.0], ["M9", 642.5, 21.0], ["M9", 632.5, 71.0], ["M9", 642.5, 71.0], ["M9", 632.5, 121.0], ["M9", 642.5, 121.0],
-  ["M9", 682.5, 21.0], ["M9", 692.5, 21.0], ["M9", 682.5, 71.0], ["M9", 692.5, 71.0], ["M9", 682.5, 121.0], ["M9", 692.5, 121.0],
-  ["M9", 732.5, 21.0], ["M9", 742.5, 21.0], ["M9", 732.5, 71.0], ["M9", 742.5, 71.0], ["M9", 732.5, 121.0], ["M9", 742.5, 121.0],
-  ["M9", 782.5, 21.0], ["M9", 792.5, 21.0], ["M9", 782.5, 71.0], ["M9", 792.5, 71.0], ["M9", 782.5, 121.0], ["M9", 792.5, 121.0],
-  ["M9", 832.5, 21.0], ["M9", 842.5, 21.0], ["M9", 832.5, 71.0], ["M9", 842.5, 71.0], ["M9", 832.5, 121.0], ["M9", 842.5, 121.0],
-  ["M9", 882.5, 21.0], ["M9", 892.5, 21.0], ["M9", 882.5, 71.0], ["M9", 892.5, 71.0], ["M9", 882.5, 121.0], ["M9", 892.5, 121.0],
-  ["M9", 932.5, 21.0], ["M9", 942.5, 21.0], ["M9", 932.5, 71.0], ["M9", 942.5, 71.0], ["M9", 932.5, 121.0], ["M9", 942.5, 121.0],
+  ["M9", 29.948, 21.0], ["M9", 39.948, 21.0], ["M9", 29.948, 71.0], ["M9", 39.948, 71.0], ["M9", 29.948, 121.0], ["M9", 39.948, 121.0],
+  ["M9", 79.948, 21.0], ["M9", 89.948, 21.0], ["M9", 79.948, 71.0], ["M9", 89.948, 71.0], ["M9", 79.948, 121.0], ["M9", 89.948, 121.0],
+  ["M9", 129.948, 21.0], ["M9", 139.948, 21.0], ["M9", 129.948, 71.0], ["M9", 139.948, 71.0], ["M9", 129.948, 121.0], ["M9", 139.948, 121.0],
+  ["M9", 179.948, 21.0], ["M9", 189.948, 21.0], ["M9", 179.948, 71.0], ["M9", 189.948, 71.0], ["M9", 179.948, 121.0], ["M9", 189.948, 121.0],
+  ["M9", 229.948, 21.0], ["M9", 239.948, 21.0], ["M9", 229.948, 71.0], ["M9", 239.948, 71.0], ["M9", 229.948, 121.0], ["M9", 239.948, 121.0],
+  ["M9", 279.948, 21.0], ["M9", 289.948, 21.0], ["M9", 279.948, 71.0], ["M9", 289.948, 71.0], ["M9", 279.948, 121.0], ["M9", 289.948, 121.0],
+  ["M9", 329.948, 21.0], ["M9", 339.948, 21.0], ["M9", 329.948, 71.0], ["M9", 339.948, 71.0], ["M9", 329.948, 121.0], ["M9", 339.948, 121.0],
+  ["M9", 379.948, 21.0], ["M9", 389.948, 21.0], ["M9", 379.948, 71.0], ["M9", 389.948, 71.0], ["M9", 379.948, 121.0], ["M9", 389.948, 121.0],
+  ["M9", 429.948, 21.0], ["M9", 439.948, 21.0], ["M9", 429.948, 71.0], ["M9", 439.948, 71.0], ["M9", 429.948, 121.0], ["M9", 439.948, 121.0],
+  ["M9", 479.948, 21.0], ["M9", 489.948, 21.0], ["M9", 479.948, 71.0], ["M9", 489.948, 71.0], ["M9", 479.948, 121.0], ["M9", 489.948, 121.0],
+  ["M9", 529.948, 21.0], ["M9", 539.948, 21.0], ["M9", 529.948, 71.0], ["M9", 539.948, 71.0], ["M9", 529.948, 121.0], ["M9", 539.948, 121.0],
+  ["M9", 579.948, 21.0], ["M9", 589.948, 21.0], ["M9", 579.948, 71.0], ["M9", 589.948, 71.0], ["M9", 579.948, 121.0], ["M9", 589.948, 121.0],
+  ["M9", 629.948, 21.0], ["M9", 639.948, 21.0], ["M9", 629.948, 71.0], ["M9", 639.948, 71.0], ["M9", 629.948, 121.0], ["M9", 639.948, 121.0],
+  ["M9", 679.948, 21.0], ["M9", 689.948, 21.0], ["M9", 679.948, 71.0], ["M9", 689.948, 71.0], ["M9", 679.948, 121.0], ["M9", 689.948, 121.0],
+  ["M9", 729.948, 21.0], ["M9", 739.948, 21.0], ["M9", 729.948, 71.0], ["M9", 739.948, 71.0], ["M9", 729.948, 121.0], ["M9", 739.948, 121.0],
+  ["M9", 779.948, 21.0], ["M9", 789.948, 21.0], ["M9", 779.948, 71.0], ["M9", 789.948, 71.0], ["M9", 779.948, 121.0], ["M9", 789.948, 121.0],
+  ["M9", 829.948, 21.0], ["M9", 839.948, 21.0], ["M9", 829.948, 71.0], ["M9", 839.948, 71.0], ["M9", 829.948, 121.0], ["M9", 839.948, 121.0],
+  ["M9", 879.948, 21.0], ["M9", 889.948, 21.0], ["M9", 879.948, 71.0], ["M9", 889.948, 71.0], ["M9", 879.948, 121.0], ["M9", 889.948, 121.0],
+  ["M9", 929.948, 21.0], ["M9", 939.948, 21.0], ["M9", 929.948, 71.0], ["M9", 939.948, 71.0], ["M9", 929.948, 121.0], ["M9", 939.948, 121.0],
+  ["M9", 979.948, 21.0], ["M9", 989.948, 21.0], ["M9", 979.948, 71.0], ["M9", 989.948, 71.0], ["M9", 979.948, 121.0], ["M9", 989.948, 121.0],
 ]
 
-# The top's flops become scan flops after synthesis and are stitched into the
-# chains ahead of each tile, so the scan ports and tile scan inputs are rewired.
+# The top's flops become scan flops after the power grid and are stitched
+# between tile 7 and the scan_out ports, so the tiles keep the RTL's scan
+# links and only scan_out is rewired.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added in the layout flow"
+reason = "scan flops, a NAND2 scan gate on the D of each reset synchronizer's first stage, and the chains from tile 7's scan_out to the scan_out ports are added in the layout flow"
 
 # resets
 # The raw resets also reach the tiles, which synchronize them inside, as

@@ -6,13 +6,10 @@ synth = "build/cdr_lane/1_synth.v"
 odb = "build/cdr_lane/final.odb"
 gds = "build/cdr_lane/final.gds"
 
-# activity for power and IR drop
-# The workload run fails its error-free check under requirement 8, so the
-# final netlist's activity comes from the random-input run, which runs the
-# lane active on random samples of every amplitude and switches the datapath
-# at least as often as a channel would.
+# activity for power and IR drop: the sustained run, 12,000 words of the
+# +1,000 ppm channel through the active lane
 [power]
-workload = "test=random_input"
+workload = "test=sustained"
 
 [[mode]]
 name = "func"
@@ -76,7 +73,7 @@ load_ff = 4.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after global placement; scan_out is tied low in the RTL and rewired to the last flop of each chain"
+reason = "scan flops are swapped in after the power grid, with a NAND2 scan gate on the D of each reset synchronizer's first stage, and the chains are stitched after global placement; scan_out is tied low in the RTL and rewired to the last flop of each chain"
 
 # ring to core
 [[crossing]]

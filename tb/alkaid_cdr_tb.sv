@@ -121,6 +121,8 @@ module alkaid_cdr_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    if (test == "sustained")
+      case_dir = "tests/cases/top_sustained";
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("ring_ns=%f", ring_period));
     void'($value$plusargs("ffe_taps=%d", ffe_taps));
@@ -469,6 +471,14 @@ module alkaid_cdr_tb;
       return own;
     endfunction
 
+    // A ring side in reset starts no transfer, so after a ring reset no lane
+    // can change before the first ring edge that accepts frames.
+    task automatic check_ring_side_free(int lane, int t);
+      if (ring_rst_n && rcyc < accept_from)
+        fail($sformatf("lane %0d changes in cycle %0d, before the ring edge that ends the ring reset (%0d ring edges to go)",
+                       lane, t, accept_from - rcyc));
+    endtask
+
     task automatic check_lane(int lane, int t);
       int w;
       logic observed_valid;
@@ -534,6 +544,7 @@ module alkaid_cdr_tb;
       // a transfer that also changes h1 or THRESH reaches words already in the
       // pipeline, so their decisions are left unchecked until the lane is idle
       if (may_stop[lane] && stop_loose[lane] && zero_inputs(lane, w - 4, w + 1)) begin
+        check_ring_side_free(lane, t);
         lane_state[lane] = LOOSE;
         last_emission[lane] = t;
         out_known[lane][w % HISTORY] = 1'b0;
@@ -551,6 +562,7 @@ module alkaid_cdr_tb;
       if (may_stop[lane] && observed_valid === 1'b0 && observed_data === 16'h0) begin
         if (!zero_inputs(lane, w - 2, w + 1))
           fail($sformatf("lane %0d stopped at word %0d while the bench was driving data", lane, w));
+        check_ring_side_free(lane, t);
         kept = {};
         foreach (candidates[lane][i]) begin
           kept.push_back(fresh_candidate(candidates[lane][i].now));
@@ -785,11 +797,14 @@ module alkaid_cdr_tb;
     endtask
 
     // registers 1 to 7, then CTRL, as the start-up convention has it
-    task automatic configure(logic [7:0] mask, cfg_t cfgs [LANES]);
+    // With live set, a stopped lane keeps its input, so it starts on words
+    // whose invalid predecessors carry samples.
+    task automatic configure(logic [7:0] mask, cfg_t cfgs [LANES], bit live = 1'b0);
       int status_ids [LANES];
       logic [7:0] freq_change;
       stop_lanes(mask);
-      zero_lanes(mask);
+      if (!live)
+        zero_lanes(mask);
       freq_change = 8'h0;
       ring_drain();
       for (int k = 0; k < LANES; k++)
@@ -1153,10 +1168,104 @@ module alkaid_cdr_tb;
       $display("lane %0d: %0d symbols after lock at word %0d delivered in order", lane, last - first_symbol, lock);
     endtask
 
-    task automatic run_workload();
+    // best alignment of delivered symbols first to last - 1 against tx.mem,
+    // within span of centre
+    function automatic int fit_offset(int lane, int first, int last, int centre, int span, output int best);
+      int chosen;
+      int count;
+      chosen = centre;
+      best = last - first + 1;
+      for (int offset = centre - span; offset <= centre + span; offset++) begin
+        count = 0;
+        for (int j = first; j < last && count < best; j++)
+          if (j + offset < 0 || delivered[lane][j / 8][2*(j % 8) +: 2]
+                                !== case_tx[lane][(j + offset) / 8][2*((j + offset) % 8) +: 2])
+            count++;
+        if (count < best) begin
+          best = count;
+          chosen = offset;
+        end
+      end
+      return chosen;
+    endfunction
+
+    // Decisions may be wrong, but every block of words after the lock point
+    // must fit the transmitted symbols at one alignment, so no symbol is lost
+    // or repeated. The case finds its lock point on blocks of 256 words, so
+    // the blocks start 256 words later.
+    task automatic check_alignment(int lane, inout int errors_total);
+      localparam int BLOCK_WORDS = 128;
+      localparam int SETTLE_WORDS = 256;
+      int lock;
+      int first_symbol;
+      int after_lock;
+      int last;
+      int offset;
+      int start;
+      int stop;
+      int block_offset;
+      int block_errors;
+      int blocks;
+      int errors_after;
+      lock = case_info[lane][1];
+      if (lock >= case_words[lane]) begin
+        fail($sformatf("lane %0d: the case states no lock point", lane));
+        return;
+      end
+      first_symbol = 0;
+      after_lock = 0;
+      for (int i = 0; i < case_words[lane]; i++)
+        if (i < lock)
+          first_symbol += case_out[lane][i][19:16];
+        else
+          after_lock += case_out[lane][i][19:16];
+      if (after_lock != case_info[lane][2])
+        fail($sformatf("lane %0d: %0d symbols after lock in out.mem, info.mem says %0d", lane, after_lock, case_info[lane][2]));
+      last = first_symbol + after_lock;
+      if (last > 8 * delivered[lane].size())
+        last = 8 * delivered[lane].size();
+      if (case_words[lane] - lock < SETTLE_WORDS + BLOCK_WORDS) begin
+        fail($sformatf("lane %0d: only %0d words after lock", lane, case_words[lane] - lock));
+        return;
+      end
+
+      start = first_symbol;
+      for (int i = lock; i < lock + SETTLE_WORDS; i++)
+        start += case_out[lane][i][19:16];
+      if (last - start < 1024) begin
+        fail($sformatf("lane %0d: only %0d symbols delivered from word %0d", lane, last - start, lock + SETTLE_WORDS));
+        return;
+      end
+      offset = fit_offset(lane, start, start + 1024, 0, 64, block_errors);
+      blocks = 0;
+      for (int w = lock + SETTLE_WORDS; w < case_words[lane] && start < last; w += BLOCK_WORDS) begin
+        stop = start;
+        for (int i = w; i < w + BLOCK_WORDS && i < case_words[lane]; i++)
+          stop += case_out[lane][i][19:16];
+        if (stop > last)
+          stop = last;
+        block_offset = fit_offset(lane, start, stop, offset, 16, block_errors);
+        if (block_offset != offset || 2 * block_errors > stop - start) begin
+          fail($sformatf("lane %0d: symbols %0d to %0d (words %0d on) fit transmitted symbols at offset %0d with %0d errors, the lock point at offset %0d",
+                         lane, start, stop - 1, w, block_offset, block_errors, offset));
+          return;
+        end
+        blocks++;
+        start = stop;
+      end
+
+      void'(fit_offset(lane, first_symbol, last, offset, 0, errors_after));
+      errors_total += errors_after;
+      $display("lane %0d: %0d symbols after lock at word %0d, one alignment (%0d) in %0d blocks from word %0d, %0d decision errors after lock",
+               lane, last - first_symbol, lock, offset, blocks, lock + SETTLE_WORDS, errors_after);
+    endtask
+
+    task automatic run_workload(bit sustained = 1'b0);
       cfg_t cfgs [LANES];
       int shortest;
       int longest;
+      int decision_errors;
+      decision_errors = 0;
       load_case();
       startup();
       for (int k = 0; k < LANES; k++)
@@ -1199,10 +1308,51 @@ module alkaid_cdr_tb;
             fail($sformatf("lane %0d pcs word %0d is %h, pcs%0d.mem has %h", k, i, delivered[k][i], k, case_pcs[k][i]));
             break;
           end
-        check_delivery(k);
+        if (sustained)
+          check_alignment(k, decision_errors);
+        else
+          check_delivery(k);
       end
+      if (sustained)
+        $display("FIGURE decision_errors %0d", decision_errors);
       if (model_mismatches > 0)
         fail($sformatf("the bench's own lane model differs from out.mem in %0d words", model_mismatches));
+    endtask
+
+    // At the specified ring period the core answers each step of the handshake
+    // within one ring cycle, so every transfer from an idle tile takes the same
+    // number of ring cycles, whatever the phase of clk. Each tile's FFE0 is
+    // written with its own value and STATUS read in the 12 ring cycles after.
+    task automatic measure_transfers(int repeats);
+      int ids [$];
+      int id;
+      int length;
+      int first_length;
+      for (int r = 0; r < repeats; r++)
+        for (int k = 0; k < LANES; k++) begin
+          ring_write(tile_node(k), REG_FFE0, tile_regs[k][REG_FFE0]);
+          for (int i = 0; i < 12; i++)
+            ids.push_back(ring_post(1'b0, tile_node(k), REG_STATUS, 16'h0));
+        end
+      first_length = -1;
+      for (int r = 0; r < repeats; r++)
+        for (int k = 0; k < LANES; k++) begin
+          length = 0;
+          for (int i = 0; i < 12; i++) begin
+            id = ids.pop_front();
+            ring_wait(id);
+            if (results[id].data[1] && length == i)
+              length = i + 1;
+          end
+          if (length == 0 || length == 12)
+            fail($sformatf("tile %0d: COPY_BUSY is set in the first %0d of 12 ring cycles after a write", k, length));
+          else if (first_length < 0)
+            first_length = length;
+          else if (length != first_length)
+            fail($sformatf("tile %0d: a transfer keeps COPY_BUSY for %0d ring cycles, the first one for %0d", k, length,
+                           first_length));
+        end
+      $display("every configuration transfer keeps COPY_BUSY for %0d ring cycles", first_length);
     endtask
 
     task automatic run_ring();
@@ -1229,6 +1379,8 @@ module alkaid_cdr_tb;
         if (node % 2 == 1 && (i % 16) == REG_STATUS && results[ids[i]].data !== 16'h0)
           fail($sformatf("tile %0d STATUS reads %h after start-up, expected 0", node / 2, results[ids[i]].data));
       end
+
+      measure_transfers(10);
 
       // every tile register, including STATUS and unmapped addresses
       for (int k = 0; k < LANES; k++)
@@ -1965,12 +2117,16 @@ module alkaid_cdr_tb;
       end
 
       // presets beyond the integrator limits, a backward drift that holds the
-      // phase at -1, and the largest gains, which saturate the proportional step
+      // phase at -1, and the largest gains, which saturate the proportional
+      // step upwards. Only with a proportional shift of 14 does the step also
+      // reach its negative limit on this channel.
       cfgs[1][REG_FREQ] = 16'h0800;
       cfgs[2][REG_FREQ] = 16'h07ff;
       cfgs[3][REG_FREQ] = 16'h0ed4;
       cfgs[6][REG_CTRL] = 16'h0ff1;
       cfgs[7][REG_CTRL] = 16'h0ff1;
+      cfgs[2][REG_CTRL][7:4] = 4'd14;
+      cfgs[4][REG_CTRL][7:4] = 4'd14;
       configure(8'hff, cfgs);
       clk_cycles(300);
       for (int round = 0; round < 8; round++) begin
@@ -1981,7 +2137,12 @@ module alkaid_cdr_tb;
         clk_cycles($urandom_range(300, 50));
         stop_lanes(mask);
         clk_cycles($urandom_range(100, 1));
-        configure(mask, cfgs);
+        // even rounds start their lanes on live traffic
+        if (round % 2 == 0)
+          for (int k = 0; k < LANES; k++)
+            if (mask[k])
+              set_source(k, SRC_SYNTH);
+        configure(mask, cfgs, round % 2 == 0);
         clk_cycles($urandom_range(200, 20));
         zero_lanes(8'hff);
       end
@@ -2019,6 +2180,7 @@ module alkaid_cdr_tb;
     join_none
     case (test)
       "workload": steps.run_workload();
+      "sustained": steps.run_workload(1'b1);
       "ring": steps.run_ring();
       "capture": steps.run_capture();
       "capture_conflict": steps.run_capture_conflict();

@@ -123,6 +123,7 @@ module cdr_lane_tb;
   logic [15:0] seen_data [0:MAX_WORDS-1];
   logic [1:0]  symbols [0:MAX_SYMBOLS-1];
   int          symbol_word [0:MAX_SYMBOLS-1];
+  int          word_first [0:MAX_WORDS];
 
   int errors;
   int report_limit;
@@ -1072,7 +1073,110 @@ module cdr_lane_tb;
     end
   endtask
 
+  // best alignment of decisions first to last - 1 against tx.mem, within span of centre
+  function automatic int fit_offset(input int first, input int last, input int centre, input int span,
+                                    output int best);
+    int chosen;
+    int count;
+    longint index;
+    chosen = centre;
+    best = last - first + 1;
+    for (int offset = centre - span; offset <= centre + span; offset++) begin
+      count = 0;
+      for (int i = first; i < last && count < best; i++) begin
+        index = longint'(i) + offset;
+        if (index < 0 || index >= 8 * tx_lines || tx_mem[index / 8][2*(index % 8) +: 2] != symbols[i])
+          count++;
+      end
+      if (count < best) begin
+        best = count;
+        chosen = offset;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Decisions may be wrong, but every block of words after the lock point must
+  // fit the transmitted symbols at one alignment, so no symbol is lost or
+  // repeated. The case finds its lock point on blocks of 256 words, so the
+  // blocks start 256 words later. The output itself is checked against out.mem
+  // word by word.
+  task automatic check_sustained();
+    localparam int BLOCK_WORDS = 128;
+    localparam int SETTLE_WORDS = 256;
+    int total;
+    int first_after_lock;
+    int offset;
+    int block_offset;
+    int block_errors;
+    int blocks;
+    int errors_after;
+    int window_symbols;
+    int settled;
+    int stop;
+
+    total = 0;
+    first_after_lock = -1;
+    for (int w = 0; w < case_words; w++) begin
+      word_first[w] = total;
+      if (w == case_lock)
+        first_after_lock = total;
+      for (int k = 0; k < int'(seen_count[w]) && k < 8; k++) begin
+        symbols[total] = seen_data[w][2*k +: 2];
+        total++;
+      end
+    end
+    word_first[case_words] = total;
+    if (first_after_lock < 0) begin
+      mismatch($sformatf("the case states no lock point (%0d)", case_lock));
+      return;
+    end
+    if (total - first_after_lock != case_symbols_after)
+      mismatch($sformatf("%0d symbols after lock, case states %0d", total - first_after_lock, case_symbols_after));
+    if (case_words - case_lock < SETTLE_WORDS + BLOCK_WORDS) begin
+      mismatch($sformatf("only %0d words after lock", case_words - case_lock));
+      return;
+    end
+
+    settled = word_first[case_lock + SETTLE_WORDS];
+    offset = fit_offset(settled, word_first[case_lock + SETTLE_WORDS + BLOCK_WORDS], 0, 512, block_errors);
+    blocks = 0;
+    for (int w = case_lock + SETTLE_WORDS; w < case_words; w += BLOCK_WORDS) begin
+      stop = word_first[w + BLOCK_WORDS < case_words ? w + BLOCK_WORDS : case_words];
+      block_offset = fit_offset(word_first[w], stop, offset, 16, block_errors);
+      if (block_offset != offset || 2 * block_errors > stop - word_first[w]) begin
+        mismatch($sformatf("symbols %0d to %0d (words %0d on) fit tx.mem at offset %0d with %0d errors, the lock point at %0d",
+                           word_first[w], stop - 1, w, block_offset, block_errors, offset));
+        return;
+      end
+      blocks++;
+    end
+    // decision errors are counted and printed, not judged
+    void'(fit_offset(first_after_lock, total, offset, 0, errors_after));
+    $display("decisions: %0d symbols, %0d after lock at word %0d, one offset (%0d) to tx.mem in %0d blocks from word %0d, %0d decision errors after lock",
+             total, total - first_after_lock, case_lock, offset, blocks, case_lock + SETTLE_WORDS, errors_after);
+    $display("FIGURE decision_errors %0d", errors_after);
+
+    // every symbol sent is delivered up to the end of the data
+    if (8 * tx_lines - (total + offset) > 32)
+      mismatch($sformatf("the last decision is tx symbol %0d of %0d", total - 1 + offset, 8 * tx_lines));
+
+    window_symbols = total - first_after_lock;
+    $display("FIGURE lane_symbols %0d", window_symbols);
+    $display("FIGURE lane_cycles %0d", case_words - case_lock);
+    if (real'(window_symbols) < 7.99 * real'(case_words - case_lock))
+      mismatch($sformatf("%0d symbols in %0d cycles, below 7.99 per cycle", window_symbols, case_words - case_lock));
+  endtask
+
   // runs
+  task automatic run_sustained();
+    load_case(case_name);
+    start_case(0);
+    play_data(case_words, case_words, 0);
+    wait_clk(8);
+    check_sustained();
+  endtask
+
   task automatic run_case(input bit exact, input bit need_lock, input int lock_limit, input bit figures);
     load_case(case_name);
     start_case(0);
@@ -1106,6 +1210,8 @@ module cdr_lane_tb;
     longint capture_edge;
     longint status_edge;
     frame_t frame;
+    int first_length;
+    int length;
 
     load_case(case_name);
     startup();
@@ -1116,6 +1222,16 @@ module cdr_lane_tb;
     ring_read(ADDR_STATUS, value);
     if (value != 16'h0000)
       mismatch($sformatf("STATUS %h when idle", value));
+
+    // At the specified ring period the core answers each step of the handshake
+    // within one ring cycle, so every transfer from an idle tile takes the same
+    // number of ring cycles, whatever the phase of clk.
+    measure_transfer(first_length);
+    for (int i = 0; i < 16; i++) begin
+      measure_transfer(length);
+      if (length != first_length)
+        mismatch($sformatf("a transfer takes %0d ring cycles, the first one %0d", length, first_length));
+    end
 
     // all ones and zeros; STATUS in the next cycle owes the transfer
     // (LOOP_EN toggles with the data, so the zero words are not predicted here)
@@ -1620,6 +1736,8 @@ module cdr_lane_tb;
     case_name = test_name;
     if (test_name == "ring" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "resets")
       case_name = "lock";
+    if (test_name == "sustained")
+      case_name = "workload";
     void'($value$plusargs("case=%s", case_name));
     rng_state = 64'h2545f4914f6cdd1d;
     begin
@@ -1647,6 +1765,7 @@ module cdr_lane_tb;
     case (test_name)
       "lock": run_case(1, 1, 40000, 0);
       "workload": run_case(1, 1, 0, 1);
+      "sustained": run_sustained();
       "jitter0": run_jitter0();
       "gains_max", "saturation", "precursor": run_case(1, 0, 0, 0);
       "relock": run_case(0, 1, 0, 0);
