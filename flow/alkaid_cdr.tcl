@@ -270,8 +270,16 @@ set clock_sram_buffer BUFx8_ASAP7_75t_L
 # sign-off's 60 ps of slew at TT in the first layout, so leaves are smaller
 # and no weaker than BUFx8.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 16
+set clock_cluster_size 12
 set clock_cluster_diameter 20
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+
+# Above the leaves, the tree's wires get a buffer every 30 um, a net of the
+# tree whose loads span more than 30 um is split in two, and leaves take
+# BUFx12. With a span of 40 um and BUFx8 leaves, 15 ring_clk pins still read
+# 60 to 63 ps at TT at global route.
+set clock_buffer_distance 30
+set clock_net_span 30
 # The tile's views carry one clock-to-output table a pin, the late one, so
 # the earliest output of a tile comes 10 to 14 ps sooner in flat timing
 # than the top sees, and hold repair at the top keeps 15 ps in hand.

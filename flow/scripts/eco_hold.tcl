@@ -70,6 +70,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+set masters [dict create]
+foreach inst $added {
+  dict incr masters [[$inst getMaster] getName]
+}
+puts "hold ECO: new cells by master: $masters"
 if {[llength $added] == 0} {
   puts "hold ECO: no buffers, the routed database stands"
   write_db $::env(STAGE_OUTPUT)

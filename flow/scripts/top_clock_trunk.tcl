@@ -72,6 +72,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers north of the tile row, the packers and PCS output registers,
+# get a root of their own in the north strip. A tree from the south reached
+# them over the tiles with 270 ps of slew at TT.
+proc register_side {inst} {
+  global tile_y tile_height
+  set box [$inst getBBox]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [expr {$y > $tile_y + $tile_height ? "north" : "lane"}]
+}
+set north_root_y [expr {$tile_y + $tile_height + $clock_trunk_depth}]
+
 # trunks
 # Each clock has a binary trunk along the die, in the rows between the SRAMs'
 # keep-out and the tile row, whose eight ends sit under the tile centres.
@@ -79,16 +90,17 @@ foreach inst [$block getInsts] {
 # centre, so each end is four hops from the root at the middle channel:
 #   root to +-1 pitch, on to +-2 pitches,
 #   from there to +-1 and +-3 pitches, then half a pitch to each tile centre.
-# At the end two buffers share the hop's net. One drives the tile's clock pin
+# At the end the hop's net feeds a buffer that drives the tile's clock pin
 # and nothing else, so the tile's own tree starts as early as the trunk
-# allows. The other drives the lane's own registers, whose tree the tree
-# builder makes and the next stage delays to the tile's internal latency.
+# allows, and a root for the lane's own registers in the south strip and one
+# in the north strip. The tree builder makes the trees under the roots, and
+# the next stage delays them to the tile's internal latency.
 set centre [expr {[lindex $tile_x 0] + $tile_width / 2.0 + 3.5 * $lane_pitch}]
 
 proc build_trunk {clock prefix trunk_y x_offset} {
-  global block centre lane_pitch clock_trunk_buffer clock_tap_buffer
+  global block centre lane_pitch clock_trunk_buffer clock_tap_buffer north_root_y
   set port_net [$block findNet $clock]
-  set lane_sinks [lrepeat 8 {}]
+  set sinks [dict create]
   set tile_pins [lrepeat 8 {}]
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
@@ -96,7 +108,7 @@ proc build_trunk {clock prefix trunk_y x_offset} {
     if {[[$inst getMaster] getName] eq "cdr_lane"} {
       lset tile_pins $lane $iterm
     } else {
-      lset lane_sinks $lane [concat [lindex $lane_sinks $lane] [list $iterm]]
+      dict lappend sinks "$lane [register_side $inst]" $iterm
     }
     $iterm disconnect
   }
@@ -137,19 +149,25 @@ proc build_trunk {clock prefix trunk_y x_offset} {
       set tap_x [expr {$branch_x + $side * $lane_pitch / 2.0}]
       set lane [expr {round(($tap_x - $centre) / $lane_pitch + 3.5)}]
       set tap [add_buffer ${prefix}_tap_$lane $clock_tap_buffer [expr {$tap_x + $x_offset}] $trunk_y]
-      set register_root [add_buffer ${prefix}_lane_$lane $clock_tap_buffer [expr {$tap_x + $x_offset + 3.0}] $trunk_y]
-      lappend loads $tap $register_root
+      lappend loads $tap
       set tap_net [odb::dbNet_create $block ${prefix}_tap_${lane}_net]
       $tap_net setSigType CLOCK
       [$tap findITerm Y] connect $tap_net
       [lindex $tile_pins $lane] connect $tap_net
-      set lane_net [odb::dbNet_create $block ${prefix}_lane_${lane}_net]
-      $lane_net setSigType CLOCK
-      [$register_root findITerm Y] connect $lane_net
-      foreach iterm [lindex $lane_sinks $lane] {
-        $iterm connect $lane_net
+      foreach {side root_y} [list lane $trunk_y north $north_root_y] {
+        if {![dict exists $sinks "$lane $side"]} {
+          continue
+        }
+        set register_root [add_buffer ${prefix}_${side}_$lane $clock_tap_buffer [expr {$tap_x + $x_offset + 3.0}] $root_y]
+        lappend loads $register_root
+        set root_net [odb::dbNet_create $block ${prefix}_${side}_${lane}_net]
+        $root_net setSigType CLOCK
+        [$register_root findITerm Y] connect $root_net
+        foreach iterm [dict get $sinks "$lane $side"] {
+          $iterm connect $root_net
+        }
+        lappend lane_nets $root_net
       }
-      lappend lane_nets $lane_net
     }
     add_net [$branch getName]_net $branch $loads
   }

@@ -52,16 +52,17 @@ foreach inst [$block getInsts] {
 }
 
 # trees under the lanes' register roots
-# Each register root feeds its lane's own registers and clock gates. Nets
+# Each register root feeds its lane's own registers and clock gates, south
+# or north of the tile row. Nets
 # behind clock gates are listed too, since only listed nets get a tree.
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clock|ring)_trunk_lane_[0-7]_net$} [$net getName]]} {
+  if {[regexp {^(clock|ring)_trunk_(lane|north)_[0-7]_net$} [$net getName]]} {
     lappend tree_nets [$net getName]
   }
 }
-if {[llength $tree_nets] != 16} {
-  error "[llength $tree_nets] lane register nets, not 16"
+if {[llength $tree_nets] < 16} {
+  error "[llength $tree_nets] register root nets, fewer than one a lane for each clock"
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -71,7 +72,105 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
+  -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer \
+  -distance_between_buffers $clock_buffer_distance
+
+# wide leaves
+# The tree builder's clusters can reach across a lane where a few registers
+# sit in a channel: a ring_clk leaf of 11 registers over 71 um read 71 ps of
+# slew at TT at global route. A net of the tree whose loads span more than
+# the limit is split in two at the median of its longer side, and the half
+# farther from its buffer gets a copy of that buffer among its loads, on the
+# same input net, so both halves stay at the same level of the tree.
+proc split_wide_nets {limit} {
+  global block
+  set split 0
+  foreach net [$block getNets] {
+    if {![regexp {^(clknet_|clock_split_)} [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[ord::dbu_to_microns [expr {max($width, $height)}]] <= $limit} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $loads] / 2}]
+    set halves [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]]
+    set driver_at [lindex [$buffer getLocation] $axis]
+    set far [expr {abs([lindex $loads 0 $axis] - $driver_at) > abs([lindex $loads end $axis] - $driver_at) ? 0 : 1}]
+    set moved [lindex $halves $far]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 0}]] / double([llength $moved]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
+    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_[incr ::clock_splits]]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clock_split_${::clock_splits}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split
+  }
+  return $split
+}
+
+set clock_splits 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set split [split_wide_nets $clock_net_span]
+  puts "wide clock nets split: $split"
+  if {$split == 0} {
+    break
+  }
+}
+
+# Leaves that drive more than a few registers take the strongest tree buffer.
+set upsized 0
+foreach net [$block getNets] {
+  if {![regexp {^(clknet_|clock_split_)} [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq [lindex $clock_buffers end]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers > 4} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    incr upsized
+  }
+}
+puts "leaf buffers upsized: $upsized"
 
 # SRAM clocks onto the register tree
 # Each SRAM gets a leaf buffer of its own beside its clock pin, in parallel
@@ -161,37 +260,49 @@ proc tile_internal_latency {clock} {
   error "no latency of $clock in the tile's views"
 }
 
-# Mean slow-corner latency in ps of the clock pins of each lane, as
-# {tiles registers}, from one timing update.
+# Mean slow-corner latency in ps of each lane's clock pins, by lane and
+# side: the tile's pin, and the registers under the south and the north
+# root, from one timing update.
 proc lane_latencies {clock} {
+  global tile_y tile_height
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set name [get_full_name $pin]
     if {![regexp {^lanes\[([0-7])\]\.(tile/)?} $name -> lane tile]} {
       continue
     }
-    set side [expr {$tile ne "" ? "tiles" : "registers"}]
+    if {$tile ne ""} {
+      set side tile
+    } else {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set side [expr {$y > $tile_y + $tile_height ? "north" : "lane"}]
+    }
     dict lappend sums "$lane $side" [dict get $corners slow]
   }
   set means [dict create]
-  for {set lane 0} {$lane < 8} {incr lane} {
-    foreach side {tiles registers} {
-      if {![dict exists $sums "$lane $side"]} {
-        error "no $side clock pin of $clock in lane $lane"
-      }
-      set values [dict get $sums "$lane $side"]
-      dict set means $lane $side [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
+  dict for {key values} $sums {
+    dict set means $key [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
 }
 
-# Tile minus register latency in ps, for each lane, with the tile's own tree.
+# Tile minus register latency in ps, keyed by lane and register root, with
+# the tile's own tree.
 proc lane_differences {clock internal} {
   estimate_parasitics -placement
-  set differences {}
-  dict for {lane means} [lane_latencies $clock] {
-    lappend differences [expr {[dict get $means tiles] + $internal - [dict get $means registers]}]
+  set means [lane_latencies $clock]
+  set differences [dict create]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    if {![dict exists $means "$lane tile"]} {
+      error "no tile clock pin of $clock in lane $lane"
+    }
+    foreach side {lane north} {
+      if {[dict exists $means "$lane $side"]} {
+        dict set differences "$lane $side" \
+          [expr {[dict get $means "$lane tile"] + $internal - [dict get $means "$lane $side"]}]
+      }
+    }
   }
   return $differences
 }
@@ -213,67 +324,94 @@ proc insert_delay {name master_name load} {
   return $buffer
 }
 
+proc format_differences {differences} {
+  set text {}
+  dict for {key difference} $differences {
+    lappend text "[join $key /] [format %.1f $difference]"
+  }
+  return [join $text ", "]
+}
+
+# Registers later than the tile by more than half a step delay the tile's
+# tap, and every root whose registers are earlier than the tile by more than
+# a step gets a buffer, in rounds until neither holds.
 proc balance_lanes {clock prefix} {
   global block clock_delay_buffer clock_delay_trims
   set internal [tile_internal_latency $clock]
   set differences [lane_differences $clock $internal]
-  puts [format "balance %s: tile's own tree %.1f ps, tile minus registers %s ps" $clock $internal \
-    [join [lmap difference $differences {format %.1f $difference}] " "]]
+  puts [format "balance %s: tile's own tree %.1f ps, tile minus registers in ps: %s" $clock $internal \
+    [format_differences $differences]]
 
   # whole buffers
   # about one BUFx4 driving another buffer at the slow corner
   set step 35.0
-  set chains [lrepeat 8 {}]
+  set counts [dict create]
   for {set round 0} {$round < 12} {incr round} {
     set added {}
     for {set lane 0} {$lane < 8} {incr lane} {
-      set difference [lindex $differences $lane]
-      if {abs($difference) <= $step} {
+      set late 0
+      foreach side {lane north} {
+        if {[dict exists $differences "$lane $side"] && [dict get $differences "$lane $side"] < -$step / 2.0} {
+          set late 1
+        }
+      }
+      if {$late} {
+        set load [[$block findInst ${prefix}_tap_$lane] findITerm A]
+        insert_delay ${prefix}_delay_${lane}_tap_$round $clock_delay_buffer $load
+        dict incr counts "$lane tap"
+        lappend added "$lane tap"
         continue
       }
-      set side [expr {$difference > 0 ? "lane" : "tap"}]
-      set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
-      lset chains $lane [linsert [lindex $chains $lane] 0 \
-        [insert_delay ${prefix}_delay_${lane}_$round $clock_delay_buffer $load]]
-      lappend added $lane
+      foreach side {lane north} {
+        if {![dict exists $differences "$lane $side"] || [dict get $differences "$lane $side"] <= $step} {
+          continue
+        }
+        set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
+        insert_delay ${prefix}_delay_${lane}_${side}_$round $clock_delay_buffer $load
+        dict incr counts "$lane $side"
+        lappend added "$lane $side"
+      }
     }
     if {[llength $added] == 0} {
       break
     }
     set before $differences
     set differences [lane_differences $clock $internal]
-    foreach lane $added {
-      if {abs([lindex $differences $lane]) >= abs([lindex $before $lane])} {
-        error "a delay buffer in lane $lane of $clock made the difference no smaller"
+    foreach key $added {
+      lassign $key lane side
+      if {$side ne "tap" && abs([dict get $differences $key]) >= abs([dict get $before $key])} {
+        error "a delay buffer at $key of $clock made the difference no smaller"
       }
     }
   }
 
   # one trimmed buffer
-  # Each lane takes one more buffer, and every size in the list is tried on
-  # all lanes at once. A lane keeps the size with the smallest difference, or
-  # drops the buffer if none beats the difference without it.
-  set trims {}
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set side [expr {[lindex $differences $lane] > 0 ? "lane" : "tap"}]
-    set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
-    lappend trims [insert_delay ${prefix}_trim_$lane [lindex $clock_delay_trims 0] $load]
+  # Each root with earlier registers takes one more buffer, and every size
+  # in the list is tried on all of them at once. A root keeps the size with
+  # the smallest difference, or drops the buffer if none beats the
+  # difference without it.
+  set trims [dict create]
+  dict for {key difference} $differences {
+    if {$difference > 0} {
+      lassign $key lane side
+      set load [[$block findInst ${prefix}_${side}_$lane] findITerm A]
+      dict set trims $key [insert_delay ${prefix}_trim_${lane}_$side [lindex $clock_delay_trims 0] $load]
+    }
   }
-  set best [lmap difference $differences {list {} $difference}]
+  set best [dict map {key difference} $differences {list {} $difference}]
   foreach master_name $clock_delay_trims {
-    foreach trim $trims {
+    dict for {key trim} $trims {
       $trim swapMaster [[ord::get_db] findMaster $master_name]
     }
     set trimmed [lane_differences $clock $internal]
-    for {set lane 0} {$lane < 8} {incr lane} {
-      if {abs([lindex $trimmed $lane]) < abs([lindex $best $lane 1])} {
-        lset best $lane [list $master_name [lindex $trimmed $lane]]
+    dict for {key trim} $trims {
+      if {abs([dict get $trimmed $key]) < abs([lindex [dict get $best $key] 1])} {
+        dict set best $key [list $master_name [dict get $trimmed $key]]
       }
     }
   }
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set trim [lindex $trims $lane]
-    lassign [lindex $best $lane] master_name difference
+  dict for {key trim} $trims {
+    set master_name [lindex [dict get $best $key] 0]
     if {$master_name eq ""} {
       set net [[$trim findITerm Y] getNet]
       set input_net [[$trim findITerm A] getNet]
@@ -290,9 +428,9 @@ proc balance_lanes {clock prefix} {
     }
   }
   set differences [lane_differences $clock $internal]
-  puts [format "balance %s: after %s, tile minus registers %s ps" $clock \
-    [join [lmap chain $chains {llength $chain}] "/"] \
-    [join [lmap difference $differences {format %.1f $difference}] " "]]
+  puts [format "balance %s: %s buffers; tile minus registers in ps: %s" $clock \
+    [expr {[llength [dict values $counts]] ? [tcl::mathop::+ {*}[dict values $counts]] : 0}] \
+    [format_differences $differences]]
 }
 
 balance_lanes clk clock_trunk
