@@ -78,7 +78,9 @@ Plan review
      - minor
      - The workload checks that every symbol sent is delivered, against
        limits of 7.99 symbols per lane per cycle and 135.8 Gb/s.
-     - ``cdr_lane:workload``, ``alkaid_cdr:workload``
+     - ``cdr_lane:sustained``, ``alkaid_cdr:sustained`` (throughput figures
+       and no-slip checks); ``cdr_lane_lock:workload`` keeps the error-free
+       check
    * - 8
      - A pre-cursor tap on slot 7 needs the next word's first symbol one cycle
        later.
@@ -178,8 +180,9 @@ Found during design
      - None within the requirements: no channel, configuration or detector
        input closed it on the model. It needs an ADC clock locked to the
        symbol rate or two samples per symbol. Listed as a miss.
-     - ``cdr_lane:lock``, ``workload``, ``jitter0``, ``relock``,
-       ``alkaid_cdr:workload`` (all fail); runs/lane_lock_study.rst
+     - the configurations ``cdr_lane_lock`` (``lock``, ``workload``,
+       ``jitter0``, ``relock``) and ``alkaid_cdr_lock`` (``workload``), all
+       failing on the RTL and both netlists; runs/lane_lock_study.rst
    * - 16
      - A ring write followed by FREQ and LOOP_EN in one transfer left the
        integrator on the old preset, because the lane became active in the
@@ -201,3 +204,94 @@ Found during design
      - None: the reset paths meet timing on the routed top (setup slack
        +100.1 ps at SS over all paths).
      - routed timing of the top by sign-off
+   * - 19
+     - From a zero frequency preset the loop does not hold lock at offsets
+       between about 150 and 650 ppm: on the model no seed locks within
+       6,000 words, the integrator walks up to 1,465 ppm and the lanes slip
+       symbols. One seed in three fails at 750 ppm, and at 0 ppm with the
+       sample phase near 0.5. A preset equal to the true offset does not help.
+     - serious
+     - None with the RTL frozen. It shares the cause of requirement 8 (the
+       detector sees wrong decisions away from a sample point). The sustained
+       workloads run at 720 to 1,000 ppm, where the loop holds, and the
+       top's ``workload`` run shows the slips at 143 to 571 ppm. Listed.
+     - ``alkaid_cdr_lock:workload`` (lanes 1 to 4 slip 5, 7, 13 and 17
+       symbols); the case generator, which fails if a lane of the sustained
+       case locks after word 1,024
+
+Clock plan review
+=================
+
+The clock structure was rebuilt after the first routed top missed insertion,
+hold and clock slew. The new plan (specification, section Clocks) was
+reviewed before its run by a reviewer who had no part in it, with the
+requirements, the plan and the scripts that implement it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The SRAM's 25 fF clock pin hung on the leaf of the nearest register,
+       an ADC register's: in the first layout ``adc_word[47]`` of lane 4 sat
+       48.6 ps from the mean against the 47.05 ps bar, and 70 clock pins on
+       SRAM leaves read over 60 ps of slew at TT.
+     - serious
+     - Each SRAM has a leaf buffer of its own beside its clock pin, in
+       parallel with the nearest register leaf.
+     - sign-off ``clocks`` (port skew, slew at TT) on the routed top
+   * - 21
+     - The lanes are balanced to their tiles on placement estimates only. In
+       the first layout extraction spread taps that the tree stage put within
+       0.6 ps over 343.8 to 392.3 ps, so the port registers could leave the
+       47.05 ps bar.
+     - serious
+     - Each clock has a trunk of whole-pitch hops of SLVT buffers, symmetric
+       about the middle channel, and the routed spread is measured. A clock
+       ECO on the routed database is left until a measurement asks for it.
+     - sign-off ``clocks`` port skew at SS, TT and FF; flat timing ``balance``
+   * - 22
+     - Leaf clusters of 20 within 40 um with BUFx4 in the trees left 131
+       ``clk`` pins over 60 ps at TT in the first layout, among them
+       packers in the north strip fed from a root in the south.
+     - serious
+     - Clusters of 12 within 20 um, BUFx8 and BUFx12 only, BUFx12 leaves, a
+       north root per lane for the packers, and tree nets wider than 30 um
+       split in two.
+     - sign-off ``clocks`` slew at TT on the routed top
+   * - 23
+     - The ``ring_clk`` trunk was planned at a row that ends under the tiles'
+       keep-out, and two branch buffers on the spine's first buffers.
+     - minor
+     - ``ring_clk`` runs two rows under ``clk``; branch buffers sit 2 um
+       towards their drivers.
+     - the trunk stage's legalization (no trunk buffer moved)
+   * - 24
+     - The tile's views carry one clock-to-output table a pin, so the
+       earliest tile outputs come 10 to 14 ps sooner in flat timing than the
+       top sees.
+     - minor
+     - Hold repair at the top, and its ECO on the routed database, keep 15 ps
+       of margin.
+     - ``make flat-timing`` hold at SS and FF
+   * - 25
+     - The balance target was the midpoint of the Liberty's early and late
+       clock-tree path delays (160 ps) against a measured register mean of
+       about 169 ps, and nothing checked the balance across the tile's edge.
+     - minor
+     - The tile's views give its mean register latency at SS
+       (``cdr_lane_latency.txt``), which the top's balance reads. Flat timing
+       checks each lane's balance within 10 ps.
+     - ``make flat-timing`` ``balance`` items
+   * - 26
+     - The IR-drop sources in the sign-off configuration were the first
+       layout's bump points, on no strap of the new grid.
+     - minor
+     - The points are printed again from the new grid by
+       ``flow/scripts/top_bumps.tcl``. No CI step compares them.
+     - sign-off ``ir`` on the routed top

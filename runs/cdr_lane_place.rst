@@ -1,6 +1,6 @@
-=======================
+========================
 Tile placement at 941 ps
-=======================
+========================
 
 ``make -f flow/Makefile.flow cdr_lane-place`` on four threads: synthesis
 120 to 167 s, floorplan 5 s, grid 5 s, scan 8 s, global placement 63 to 75 s,

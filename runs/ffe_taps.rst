@@ -1,6 +1,6 @@
-==========================
+===========================
 FFE_TAPS at first synthesis
-==========================
+===========================
 
 The tile was synthesized at each legal value of ``FFE_TAPS`` with the same
 settings (ORFS synthesis, hierarchical, slow corner, LVT and SLVT, no adder
