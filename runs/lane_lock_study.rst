@@ -72,3 +72,23 @@ checks, so the tile runs ``lock``, ``jitter0`` and ``relock`` and the top's
 requirement needs a change to the sampling (an ADC clock locked to the symbol
 rate, or two samples per symbol), which is a change to the customer's
 requirements and the architecture.
+
+Lock range
+==========
+
+Building the sustained workload for the top showed a second weakness of the
+same cause. From a zero frequency preset the loop does not hold lock between
+about 150 and 650 ppm: on the model no seed locked within 6,000 words, the
+integrator walked up to 1,465 ppm and the lanes slipped symbols. One seed in
+three failed at 750 ppm, and at 0 ppm with the sample phase near 0.5. A
+preset equal to the true offset did not help. Away from a sample point the
+detector works on wrong decisions, and at these offsets the fraction stays
+there long enough to pull the integrator away.
+
+The top's ``workload`` run (configuration ``alkaid_cdr_lock``) shows it on
+the RTL: lanes 1 to 4, at 143 to 571 ppm, slip 5, 7, 13 and 17 symbols. The
+sustained workloads, which measure throughput and give power its activity,
+therefore run at 720 to 1,000 ppm, where the loop holds, and the case
+generator fails if a lane of the top's sustained case locks after word
+1,024. The weakness is listed in the design review table and in the
+README's open items; nothing in the RTL was changed for it.
