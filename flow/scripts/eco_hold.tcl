@@ -20,11 +20,12 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The timer takes the extracted parasitics only through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# parasitics
+# Extraction drops the router's patches from a database written after it,
+# and detailed routing then has to mend them all, so a session of its own
+# extracts the routed database and writes the SPEF that the timer reads.
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
+exec env SPEF_OUTPUT=$spef openroad -no_init -exit $project_dir/flow/scripts/extract.tcl >@ stdout 2>@ stderr
 foreach role {slow fast} {
   read_spef -corner $role $spef
 }
