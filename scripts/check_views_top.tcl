@@ -137,6 +137,16 @@ proc view_pins {name} {
       }
     }
   }
+  # OpenSTA keeps pg_pin groups out of a cell's ports, so they are read from
+  # the view's text.
+  global views
+  set file [open $views/$name/${name}_slow.lib]
+  set text [read $file]
+  close $file
+  foreach {match pin} [regexp -all -inline {pg_pin\("?([A-Za-z0-9_]+)"?\)} $text] {
+    lappend lib_supply $pin
+  }
+  set lib_supply [lsort -unique $lib_supply]
   return [dict create lef_signal $lef_signal lef_supply $lef_supply lib_signal $lib_signal \
     lib_supply $lib_supply supply_as_signal $supply_as_signal clock_pins $clock_pins]
 }
