@@ -347,16 +347,28 @@ def on_scan_enable(connectivity, net):
 
 
 def gated_flop(connectivity, instance, pin):
-    """The reset flop behind a scan gate, a NAND2 of scan_en and the chain."""
+    """The reset flop behind a scan gate, a NAND2 of scan_en and the chain,
+    directly or through buffers."""
     cell = connectivity.cells[instance]
     if not SCAN_GATE.match(cell):
         return None
     others = [other for other in connectivity.pins[instance] if other not in (pin, "Y")]
     if len(others) != 1 or not on_scan_enable(connectivity, connectivity.net(instance, others[0])):
         return None
-    for load, load_pin in connectivity.loads_of(connectivity.net(instance, "Y")):
-        if RESET_FLOP.match(connectivity.cells[load]) and load_pin == "D":
-            return load
+    # hold repair may put buffers between the gate and the flop
+    frontier = [connectivity.net(instance, "Y")]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, load_pin in connectivity.loads_of(net):
+            load_cell = connectivity.cells[load]
+            if RESET_FLOP.match(load_cell) and load_pin == "D":
+                return load
+            if PASS_THROUGH.match(load_cell) and not INVERTING.match(load_cell) and load_pin == "A":
+                frontier.append(connectivity.net(load, "Y"))
     return None
 
 
