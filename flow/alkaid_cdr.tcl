@@ -219,12 +219,12 @@ set m8_strap_pitch 10.0
 
 # bumps
 # The SoC's bumps are 16 um pads in columns 25 um apart along the macro, VDD
-# and VSS taking turns, in rows 50 um apart centred on its height, so each
-# rail's bumps are 50 um apart both ways. Eight tiles of about 6 mW, eight
-# SRAMs at 3 mW and the top's own cells come to about 0.5 W/mm2 over the
-# 0.161 mm2 die. In this kit a mesh to M9 fed at that pitch from points on
-# the straps under each pad drops about 1.3% at 1.6 W/mm2, so well under 1%
-# is expected here, inside the top's 2%. The columns are an even number,
+# and VSS taking turns, in rows 25 um apart centred on its height, so each
+# rail's bumps are 50 um apart along the macro and 25 um across it. On the
+# sustained workload the macro draws about 190 mW (each tile 17 mW, each
+# SRAM taken as 3 mW), 1.2 W/mm2 over the 0.161 mm2 die. With rows 50 um
+# apart the drop at the tiles' centres, between two rows, read 2.68% on VDD
+# and 2.07% on VSS against the top's 2%. The columns are an even number,
 # centred on the die with a pad's half width and 0.5 um to spare at each
 # end, so VDD is the outer column at the west end and VSS at the east end,
 # and each rail is 10 um from one end and 35 um from the other (40 columns
@@ -232,10 +232,11 @@ set m8_strap_pitch 10.0
 # apart and interleaved at 5 um, starting so that every pad has two straps
 # of its own net 5 um either side of its centre.
 set bump_pitch 25.0
+set bump_row_pitch 25.0
 set bump_columns [expr {(int(($die_width - 17.0) / $bump_pitch) + 1) / 2 * 2}]
 set bump_first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_rows {}
-for {set y [expr {round(($die_height - 100.0) / 2.0)}]} {$y + 8.0 <= $die_height} {set y [expr {$y + 50.0}]} {
+for {set y [expr {round(($die_height - 100.0) / 2.0)}]} {$y + 8.0 <= $die_height} {set y [expr {$y + $bump_row_pitch}]} {
   lappend bump_rows $y
 }
 set m9_strap_width 1.6

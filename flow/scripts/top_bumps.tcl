@@ -1,6 +1,7 @@
-# Prints the bump feed points of the grid in STAGE_INPUT as the [power]
+# Writes the bump feed points of the grid in STAGE_INPUT as the [power]
 # sources of signoff/alkaid_cdr.toml, after checking that each point lies on
-# an M9 strap of its own net. Run on the database of the grid stage or later.
+# an M9 strap of its own net, to bump_sources.toml in the build folder. Run
+# on the database of the grid stage or later.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set block [ord::get_db_block]
@@ -39,6 +40,9 @@ for {set column 0} {$column < $bump_columns} {incr column} {
   }
 }
 
+# The tool's own output channel mangled long stretches of printed text, so
+# the sources go to a file.
+set output [open $build_dir/bump_sources.toml w]
 foreach net_name {VDD VSS} {
   set lines {}
   set line {}
@@ -52,7 +56,9 @@ foreach net_name {VDD VSS} {
   if {[llength $line]} {
     lappend lines "  [join $line {, }],"
   }
-  puts "sources.$net_name = \["
-  puts [join $lines "\n"]
-  puts "\]"
+  puts $output "sources.$net_name = \["
+  puts $output [join $lines "\n"]
+  puts $output "\]"
 }
+close $output
+puts "bump sources in $build_dir/bump_sources.toml"
