@@ -115,3 +115,48 @@ Open at the tile: the bench runs, gate-level runs, coverage and mutants that
 fail on requirement 8, and the throughput goal, whose figure is read only
 from a passing workload run (all in ``signoff/pending``). The DRC deck ran on
 36 of 96 windows, as sign-off draws them.
+
+Rebuild with every flop on a chain
+==================================
+
+The tile was built again from its scan stage after the synchronizers' first
+stages became scan flops stitched ahead of their second stages and the reset
+synchronizers' first stages took a NAND2 scan gate. Its views now carry the
+tile's mean register latency at SS (163.3 ps for ``clk``, 131.5 ps for
+``ring_clk``) and declare VDD and VSS as supply pins. Vt recovery leaves
+clock buffers alone.
+
+The full ``signoff run`` gave SIGNOFF PASS, 27 checks::
+
+    SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - setup, hold
+     - +8.4 ps, +7.8 ps
+     - +10.0 ps, +7.8 ps
+   * - utilization, SLVT
+     - 58.3%, 1.1%
+     - 57.9%, 1.2%
+   * - clock latency, skew, slew at TT
+     - 188 ps, 30 ps, not recorded
+     - 187.4 ps, 28.5 ps, 35.5 ps
+   * - power, IR drop
+     - 10.06 mW, 0.23% (random input)
+     - 17.15 mW, 0.23% (sustained workload)
+   * - coverage, mutants
+     - could not run
+     - 100% of lines and branches; 30 of 30 and 19 of 20
+   * - lane throughput
+     - no figure
+     - 7.992 symbols per cycle
+
+The requirement-8 runs of the tile (``cdr_lane_lock``) were run on the RTL
+and both netlists with ``--only lock,design,bench,gatesim``: bench and
+gatesim stay open on their pending rows, with the same error counts as the
+model. A full run of that configuration was not made.

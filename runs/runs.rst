@@ -123,3 +123,43 @@ without taps, fill and decap.
      - 0
      - 1,993 own cells, 141,295 die
      - ``alkaid_cdr_route.rst``
+   * - tile with every flop on a chain, views with its mean register latency, signed off PASS
+     - ``cdr_lane``
+     - GDS, full sign-off
+     - +10.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,826
+     - ``cdr_lane_route.rst``
+   * - top, SLVT trunks of whole-pitch hops, one register root a lane
+     - ``alkaid_cdr``
+     - global route
+     - +3.1
+     - 0
+     - +5.9
+     - 0
+     -
+     -
+     - ``alkaid_cdr_clock.rst``
+   * - top with rebuilt clock trees (north roots, split wide nets, hold ECO)
+     - ``alkaid_cdr``
+     - GDS, full sign-off
+     - +203.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,723 own cells, 141,295 die
+     - ``alkaid_cdr_clock.rst``
+   * - ``make signoff`` from a clean checkout at ``b139350``
+     - both
+     - top's hold ECO (failed)
+     -
+     -
+     -
+     -
+     - 256,709
+     -
+     - ``alkaid_cdr_clock.rst``

@@ -11,17 +11,21 @@ alkaid_cdr,setup_slack_ns,0.100096
 alkaid_cdr,synth_cells,8793
 alkaid_cdr,timed_endpoints,10670
 alkaid_cdr,wire_length_um,172574
-cdr_lane,bench_cycles,53474
-cdr_lane,cell_area_um2,4859.19
+cdr_lane,bench_cycles,12360
+cdr_lane,bench_decision_errors,13228
+cdr_lane,bench_lane_cycles,11488
+cdr_lane,bench_lane_symbols,91813
+cdr_lane,cell_area_um2,4825.56
 cdr_lane,core_area_um2,8393.41
 cdr_lane,die_area_um2,8801.19
 cdr_lane,excepted_endpoints,766
 cdr_lane,exceptions,17
-cdr_lane,hold_slack_ns,0.007828
+cdr_lane,hold_slack_ns,0.007826
+cdr_lane,lane_symbols_per_cycle,7.99208
 cdr_lane,max_delays_ns,15.941
 cdr_lane,period_ns,0.941
-cdr_lane,power_mw,10.0553
-cdr_lane,setup_slack_ns,0.008403
+cdr_lane,power_mw,17.1537
+cdr_lane,setup_slack_ns,0.010011
 cdr_lane,synth_cells,38298
-cdr_lane,timed_endpoints,10438
-cdr_lane,wire_length_um,152104
+cdr_lane,timed_endpoints,10450
+cdr_lane,wire_length_um,151098

@@ -1,0 +1,125 @@
+alkaid_cdr: clock trees rebuilt
+===============================
+
+The first routed top missed clock insertion through the hierarchy (``clk``
+740.3 ps, ``ring_clk`` 619.1 ps against 595 ps), hold (-30.5 ps at SS after
+about 7,000 hold buffers, -83.2 ps in flat timing), clock slew (220 ps at TT
+against 60 ps) and port skew (48.6 ps against 47.05 ps). This record covers
+the rebuild of both clocks' structure, judged at global route and then routed
+to GDS on the rebuilt tile (synchronizer and reset flops on the chains, the
+tile's views carrying its mean register latency).
+
+Trunk
+=====
+
+The first trunk's hop was an LVT BUFx12 every half lane pitch (61.56 um),
+about 45 ps a hop and 330 ps from the root to a tap. A hop's wire on M6 over
+a whole pitch has about 18 ps of its own delay, so most of the hop was the
+buffer. The new trunk takes whole-pitch hops of SLVT BUFx16f, four buffers
+from the root to each tile centre, one trunk for each clock. Extracted, at
+SS with the late derate::
+
+    clock_trunk_root/Y (BUFx16f_ASAP7_75t_SL)        27.4   45.0
+    clock_trunk_west_1/Y (BUFx16f_ASAP7_75t_SL)      61.8  106.8
+    clock_trunk_west_2/Y (BUFx16f_ASAP7_75t_SL)      60.2  167.0
+    clock_trunk_branch_m3/Y (BUFx16f_ASAP7_75t_SL)   65.9  232.8
+
+The tiles' clock pins, each driven by a tap buffer of its own, sit at 257.7
+to 266.3 ps (SS, mean of early and late), against about 532 ps behind the
+first layout's tap trees and balancing buffers.
+
+Trees under the lanes
+=====================
+
+Each lane has a register root in the south strip and one in the north strip
+for the packers, whose tree from the south had reached them over the tiles
+with up to 278 ps of slew at TT at global route. The tree builder's nets
+whose loads spread over more than 30 um are split in two, and its leaves are
+BUFx12; each SRAM has a leaf buffer of its own. At global route 6 clock pins
+remained over 60 ps at TT (60.3 to 60.4 ps), against 218 with one root a lane.
+
+The balance step reads the tile's mean register latency from its views (163.3
+ps for ``clk``, 131.5 ps for ``ring_clk``) and delays each root until its
+registers' mean matches the tile's pin plus that latency; 23 BUFx4 and one
+trimmed buffer a root left every lane within 3.7 ps on placement estimates.
+
+Hold repair used the kit's HB delay cells: 1,406 cells after the tree, 171 at
+global route and 292 in the hold ECO on the routed database, which keeps
+15 ps of margin for the tiles' views (their one clock-to-output table reads
+10 to 14 ps later than flat timing's earliest). The top has 12,048 standard
+cells against 16,995.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Rebuilt trees
+   * - flat insertion, ``clk`` / ``ring_clk`` (SS, late derate)
+     - 740.3 / 619.1 ps
+     - 570.0 / 438.7 ps
+   * - flat hold, SS / FF
+     - -83.2 / -63.5 ps
+     - +21.8 / +7.4 ps
+   * - flat setup, SS
+     - +6.4 ps
+     - +10.0 ps
+   * - sign-off hold at the top, all corners
+     - -30.5 ps
+     - met
+   * - clock pins over 60 ps at TT
+     - 337 (``ring_clk``) and 131 (``clk``)
+     - none
+   * - port skew, ``clk`` at SS
+     - 48.6 ps at one of 521 registers
+     - 51.5 ps at 20 of 523 registers (**miss**)
+   * - top standard cells (hold cells)
+     - 16,995 (about 7,000)
+     - 12,048 (1,869)
+   * - SLVT share at the top
+     - 0.0%
+     - 0.5%
+
+Port skew
+=========
+
+The port registers must lie within 5% of the period (47.05 ps) of the mean
+arrival over the top's registers. The ADC registers sit at 362.6 to 405.3 ps
+and the PCS registers at 371.3 to 433.2 ps against a mean of 414.0 ps. Two
+causes add up. The clock gates' registers (capture and ring results, about
+a third of the top's ``clk`` registers) come 30 to 60 ps after the ungated
+ones, because the tree builder does not balance gated branches, and they pull
+the mean away from the ADC registers. The lanes' trees, balanced within 4 ps
+on placement estimates, spread by 31 ps once extracted (ADC register means
+from 370.8 ps in lane 0 to 402.0 ps in lane 4).
+
+The fix in progress gives each lane's clock gates a root of their own, so
+that the registers behind them are balanced to the tile apart from the
+others. On placement estimates it leaves every root within 17 ps of its
+tile, the gated roots of lanes 0, 3 and 5 later than the tile by 17.0, 6.8
+and 11.2 ps.
+
+Flat timing's balance item, which holds each lane's mean arrival at its top
+registers within 10 ps of the tile's, also misses: 17.7 ps in lane 0 at SS
+(17.4 ps at FF), and 10.4 ps for ``ring_clk``.
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` ran once from a fresh clone at ``b139350`` with an empty
+build folder. Both levels were rebuilt from the sources through the top's
+detailed routing, identical to the working build stage by stage (the hold
+ECO added the same 292 delay cells), and the hold ECO then failed::
+
+    Completing 100% with 256709 violations.
+    Error: checkConnectivity break, net scan_en
+
+The ECO had extracted parasitics in its own session, which drops the
+router's patches from the database that it writes, so its detailed routing
+had to mend every patch of the design. Extraction now runs in a child
+session (``flow/scripts/extract.tcl``), and the working build's ECO routed
+its 292 cells to 0 violations. No clean-checkout run has completed since;
+the figures above come from the working build.

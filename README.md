@@ -13,47 +13,51 @@ ring on its own 100 MHz clock.
 
 ![routed top](runs/alkaid_cdr_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a full `signoff run`. The tile's run is OPEN: every check passes except those
-that rest on requirement 8 of the customer's requirements, which the
-architecture cannot meet (see Open items). The top's full run gave SIGNOFF FAIL. Its misses are hold,
-clock slew, port skew and VSS drop, and the project's flat timing misses on
-hold and clock insertion, all listed with their figures in
-`signoff/pending`. Two more failures of that run were answered after it and
-rerun alone: the power workload's ring period (power then passes) and the
-tiles' `scan_in` pins in the equivalence checks (now a `tool:` row, OPEN).
+The tile is **signed off**: `signoff run signoff/cdr_lane.toml` gives
+SIGNOFF PASS (27 checks). The macro is **not signed off**. Its full run
+misses port skew by 4.5 ps at 20 of 523 port registers, and the project's
+flat timing misses its own balance check; every other check of the top
+passes on the rebuilt clock trees. Requirement 8 of the customer's
+requirements is not met and cannot be met by this architecture (see Open
+items); its runs stand in the configurations `cdr_lane_lock` and
+`alkaid_cdr_lock`, which stay open.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
-README and in the specification (section RTL freeze). None of the runs to GDS
+README and in the specification (section RTL freeze). None of the runs since
 called for an RTL change. Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst` and the sign-off reports of
-the commit that states them (`runs/signoff.csv` holds the recorded ones).
-Timing is extracted, setup at SS and hold at FF, with 5% derates and the
-specification's uncertainty. The SRAM has a typical view only, so every
-figure through it is an estimate.
+Figures come from the runs in `runs/runs.rst` and the sign-off reports
+recorded in `runs/signoff.csv`. The tile's are from its full run on the tile
+rebuilt at commit `8c5ac57`; the top's from the layout routed at commit
+`c7fd2de` (run "top with rebuilt clock trees" in `runs/runs.rst`), with the
+bump rows of commit `401c137` for IR drop. Timing is extracted, setup at SS
+and hold at FF, with 5% derates and the specification's uncertainty. The
+SRAM has a typical view only, so every figure through it is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS | tile +8.4 ps; top +100.1 ps | `signoff run`, both levels |
-| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top -30.5 ps at SS, -28.6 ps at FF (**miss**) | as above |
-| flat timing, both loops single-cycle | met at SS | met in all eight lanes (worst: phase loop +68 ps); flat hold -83.2 ps (**miss**) | `make flat-timing` |
-| clock insertion through the hierarchy | at most 595 ps | `clk` 740.3 ps, `ring_clk` 619.1 ps (**miss**) | `make flat-timing` |
-| SLVT share, routed | at most 28% | tile 1.1%, top 0.0%, macro 1.0% | `make physical-figures` |
-| tile utilization | 58% | 58.3% routed | `signoff run`, `make physical-figures` |
+| core clock, setup | 941 ps at SS | tile +10.0 ps; top +203.8 ps | `signoff run`, both levels |
+| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +6.3 ps | as above |
+| flat timing, both loops single-cycle | met at SS | met in all eight lanes; flat setup +10.0 ps, hold +21.8 ps (SS) and +7.4 ps (FF) | `make flat-timing` |
+| clock insertion through the hierarchy | at most 595 ps | `clk` 570.0 ps, `ring_clk` 438.7 ps | `make flat-timing` |
+| port skew at the top | within 47.05 ps of the mean | 51.5 ps at 20 of 523 registers (**miss**) | `signoff run alkaid_cdr` |
+| clock slew | 60 ps at TT | tile 35.5 ps, top 46.9 ps | `signoff run`, both levels |
+| SLVT share, routed | at most 28% | tile 1.2%, top 0.5%, macro 1.1% | `make physical-figures` |
+| tile utilization | 58% | 57.9% routed | `signoff run`, `make physical-figures` |
 | outline | 7:1, tiles in one row, channels at most 10 um | 994.896 x 142.02 um (141,295 um2, 7.005:1), channels 9.936 um | `make physical-figures` |
-| static IR drop | 1% tile, 2% top | tile 0.23% (random-input activity); top VSS 2.07% (**miss**) at the east end's SRAM, VDD met (capture-run activity, 133.95 mW for the macro, SRAMs at 3 mW each: an estimate) | `signoff run` |
-| tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 38,029 placed | `signoff run cdr_lane` |
-| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 16,995 placed (about 7,000 hold buffers) | `signoff run alkaid_cdr` |
+| static IR drop | 1% tile, 2% top | tile 0.23%; top 1.91% (sustained workload, 190 mW for the macro with SRAMs at 3 mW each: an estimate) | `signoff run` |
+| tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 37,986 placed | `signoff run cdr_lane` |
+| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 12,048 placed (1,869 hold cells) | `signoff run alkaid_cdr` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
-| lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` workload run |
-| macro throughput | 135.8 Gb/s | 135.91 Gb/s | `alkaid_cdr` workload run |
-| lock from +1,000 ppm with jitter, error-free within 40,000 cycles | error-free, gate level | locks at word 1,024, then 43,328 errors in 311,497 symbols, on the RTL and both netlists (**miss**) | `cdr_lane` lock run, gate-level runs |
-| scan | full scan, every chain shifts | 4 chains a level, all shift through (tile 806, 806, 806, 152; top 6,960, 6,960, 6,952, 1,664 flops) | `make scan-shift` |
-| no unknown control output after reset | four-state run | none at either level, 7 reset sequences | `make four-state` |
+| lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` sustained run |
+| macro throughput | 135.8 Gb/s | 135.88 Gb/s | `alkaid_cdr` sustained run |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% at both levels; tile 30/30 and 19/20, top 29/30 and 20/20 | `signoff run`, both levels |
+| lock from +1,000 ppm with jitter, error-free within 40,000 cycles | error-free, gate level | locks at word 1,024, then 43,328 errors in 311,497 symbols, on the RTL and both netlists (**miss**) | `cdr_lane_lock` configuration |
+| scan | full scan, every chain shifts | every flop on a chain; tile 806, 809, 807, 157; top 6,957, 6,985, 6,972, 1,738 | `make scan-shift` |
+| no unknown control output after reset | four-state run | none at either level | `make four-state` |
 | DRC, LVS, routing | clean | 0 violations at both levels | `signoff run` |
 
 ## Open items
@@ -62,41 +66,41 @@ figure through it is an estimate.
 
 - **Requirement 8.** With one free-running sample per symbol, the four-tap
   cubic interpolator leaves the eye open only within about 0.16 sample of a
-  sample point. The loop locks from +1,000 ppm on every seed tried, but the
-  decisions at other fractions are wrong. Three studies on the model, listed
-  in `runs/lane_lock_study.rst`, found no channel, configuration or
-  detector input that closes it. It needs a change of sampling (an ADC clock
-  locked to the symbol rate, or two samples per symbol). The benches keep the
-  error-free checks, so `cdr_lane:lock`, `workload`, `jitter0`, `relock` and
-  `alkaid_cdr:workload` fail as listed misses, on the RTL and on both
-  netlists. Everywhere the outputs are compared, they equal the model's bit
-  for bit. Because those runs fail, sign-off's coverage and mutant checks
-  cannot run (over the passing runs alone the benches reach 100% of lines and
-  branches at both levels), and the throughput goals read no figure.
-  `scripts/bench_bad.sh` shows the benches failing on a faulty copy of the
-  RTL in the meantime, and power and IR drop take their activity from passing
-  runs (`cdr_lane` random input, `alkaid_cdr` capture).
+  sample point. The loop locks from +1,000 ppm, but the decisions at other
+  fractions are wrong. Three studies on the model, listed in
+  `runs/lane_lock_study.rst`, found no channel, configuration or detector
+  input that closes it. It needs a change of sampling (an ADC clock locked to
+  the symbol rate, or two samples per symbol). The failing runs keep their
+  error-free checks in the configurations `cdr_lane_lock` (lock, workload,
+  jitter0, relock) and `alkaid_cdr_lock` (workload), on the RTL and both
+  netlists; the gate-level lock simulation of exit criterion 2 is their
+  gatesim, and it fails. Everywhere the outputs are compared, they equal the
+  model's bit for bit.
+- **Lock range.** From a zero preset the loop does not hold lock between
+  about 150 and 650 ppm, for the same reason; the top's workload run shows
+  lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
+  1,000 ppm (`runs/lane_lock_study.rst`).
+- **Port skew at the top.** 51.5 ps against 47.05 ps: the registers behind
+  clock gates arrive 30 to 60 ps after the others and pull the mean away from
+  the ADC registers, and the lanes' trees spread by 31 ps once extracted.
+  Flat timing's balance check misses for the same reasons (17.7 ps against
+  10 ps). A root for each lane's clock gates, balanced on its own, is the
+  next attempt (`runs/alkaid_cdr_clock.rst`).
 - **Tile size.** 38,298 cells against the planned 26,000 (`runs/ffe_taps.rst`).
-- **Top clock trees.** The `clk` trunk's hops take about 45 ps each, twice
-  the estimate, so insertion through the hierarchy is 740 ps against 595 ps,
-  and the `ring_clk` leaves stretch along the strips, with 220 ps of clock
-  slew. Hold at the top misses by 30.5 ps after about 7,000 hold buffers,
-  and by 83 ps in flat timing. The diagnosis and next steps are in
-  `runs/alkaid_cdr_route.rst`; a hold ECO on the routed database
-  (`flow/scripts/eco_hold.tcl`) was started and did not finish.
-- **Equivalence at the top.** The tiles' `scan_in` pins, which the top's scan
-  stitching drives, count as differing macro inputs, because sign-off's
-  `[[inserted]]` table names only the top's ports. Listed as a `tool:` row;
-  the tile's own equivalence check and the scan shift simulation stand in.
+- **`make signoff` from a clean checkout** ran once, at commit `b139350`: both
+  levels rebuilt from the sources through detailed routing of the top, and
+  the top's hold ECO then failed (its extraction dropped the router's
+  patches, fixed in `c7fd2de`). No clean-checkout run has completed since.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model self-checks, `signoff run --only lock,design,bench,coverage` at both levels, the benches on a faulty RTL copy, the four-state and loop latency checks and their faulty inputs, the tile flow through placement with the floorplan check, and the early sign-off runs |
-| `make` or `make views` | both levels to GDS and the hand-off views under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` at both levels and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
-| `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/` |
+| `make test` | the CI suite: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the manifest check on faulty views, the four-state and loop latency checks and their faulty inputs, the tile flow through placement with the floorplan and scan check, and the early sign-off runs |
+| `make` or `make views` | both levels to GDS and the hand-off views under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with `build/handoff/MANIFEST` (each view's checksum, database and commit) |
+| `make check-views` | reads the hand-off views as a user would: the top's LEF and Liberty linked in a fresh session, and the tile's Liberty timed against flat timing of the tile |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`); hours, outside CI |
+| `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
 | `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | the benches in Verilator with the project's own cell and SRAM models |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make -f flow/Makefile.flow LEVEL-STAGE` | one flow stage and those before it (`synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `final`, `gds`, `views`), each saving a database under `build/LEVEL/`; a stage runs again when the content of an input changes |
@@ -111,7 +115,7 @@ project needs and whose PASS alone signs off.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review table |
+| `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review table, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking benches, the four-state, loop latency and scan shift benches; `tb/models/` holds the project's own simulation models of the clock-gate cell and the SRAM |
 | `model/` | the bit-exact reference model, channel generator and case generator |
