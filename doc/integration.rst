@@ -113,9 +113,10 @@ clock, 100 MHz. The two are asynchronous. In scan shift both run at 100 MHz.
 Inside the macro each clock has a trunk of its own along the die. The trunk
 is a binary tree of SLVT buffers on M6 and M7 with hops of one lane pitch
 (123.12 um), and every tile centre is four buffers from its root next to the
-clock pin. At each tile centre one buffer drives the tile's clock pin and
-another is the root of the lane's own registers and SRAM, which are balanced
-to the registers inside the tile. The specification, section Clocks, gives the structure and its budget.
+clock pin. At each tile centre one buffer drives the tile's clock pin, and
+roots for the lane's own registers in the south strip and in the north strip
+feed trees that are balanced to the registers inside the tile. The
+specification, section Clocks, gives the structure and its budget.
 
 The mean clock arrival at the macro's registers is the insertion delay that
 the SoC balances against. The figures below are measured by sign-off with the
@@ -131,18 +132,19 @@ the driver.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 485.3 ps
-     - 363.6 ps
-     - 295.2 ps
+     - 414.0 ps
+     - 329.7 ps
+     - 283.7 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 363.3 ps
-     - 275.8 ps
-     - 226.8 ps
+     - 376.3 ps
+     - 302.0 ps
+     - 262.0 ps
 
 The largest arrival through the hierarchy, timed flat at SS with the late
-derate, is 740.3 ps for ``clk`` (at tile 5) and 619.1 ps for ``ring_clk``,
-against the specification's 595 ps. The skew over the top's own registers is
-256 ps, most of it on ``ring_clk``, whose slew reaches 220 ps at TT.
+derate, is 570.0 ps for ``clk`` (at a capture register of lane 0) and
+438.7 ps for ``ring_clk``, within the specification's 595 ps. The skew over
+the top's own registers is 171.9 ps, and the clock slew at TT is at most
+46.9 ps.
 
 Port timing
 ===========
@@ -316,8 +318,9 @@ Scan
 
 Each level has four chains, stitched by location. Chains 0 to 2 hold the
 ``clk`` registers and chain 3 the ``ring_clk`` registers. At the top, chain
-``c`` runs from ``scan_in[c]`` through lane 0's own registers, tile 0,
-lane 1's registers, tile 1 and so on to ``scan_out[c]``.
+``c`` runs from ``scan_in[c]`` through tiles 0 to 7, as the RTL connects
+them, and then through the top's own registers to ``scan_out[c]``. Every
+flip-flop of both levels is on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +331,20 @@ lane 1's registers, tile 1 and so on to ``scan_out[c]``.
      - Flops in one tile
    * - 0
      - ``clk``
-     - 6,960
+     - 6,957
      - 806
    * - 1
      - ``clk``
-     - 6,960
-     - 806
+     - 6,985
+     - 809
    * - 2
      - ``clk``
-     - 6,952
-     - 806
+     - 6,972
+     - 807
    * - 3
      - ``ring_clk``
-     - 1,664
-     - 152
+     - 1,738
+     - 157
 
 During shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
 at 100 MHz. ``test_mode`` passes both resets straight through their
@@ -358,8 +361,9 @@ The macro's supplies are ``VDD`` and ``VSS``, on M9 straps 1.6 um wide. The
 SoC's bumps over the macro are 16 um pads in 40 columns 25 um apart, ``VDD``
 and ``VSS`` alternating. The first column is at x = 9.948 um and the last at
 x = 984.948 um, so ``VDD`` is the outer column at the west end and ``VSS`` at
-the east end. The rows are at y = 21, 71 and 121 um, so each rail's pads are
-50 um apart both ways, 60 pads a rail. Each pad lands on the two M9 straps of
+the east end. The rows are 25 um apart at y = 21, 46, 71, 96 and 121 um, so
+each rail's pads are 50 um apart along the macro and 25 um across it, 100
+pads a rail. Each pad lands on the two M9 straps of
 its net 5 um either side of its centre.
 
 The static drop limit of 3% per rail is shared as 1% in the tile and 2% at
@@ -371,27 +375,25 @@ the top, with each SRAM taken as 3 mW. Sign-off measures power at SS
 
    * - Figure
      - Value
-   * - macro power at SS, capture run with traffic in all eight lanes
-     - 133.95 mW (estimate)
+   * - macro power at SS, sustained workload in all eight lanes
+     - 190.0 mW (estimate)
    * - current per rail
-     - 213 mA, about 3.5 mA a pad (estimate)
-   * - tile power at SS, random-input run
-     - 10.06 mW, 0.45 mW of it leakage
+     - 302 mA, about 3 mA a pad (estimate)
+   * - tile power at SS, sustained workload
+     - 17.15 mW, 0.41 mW of it leakage
    * - static drop in the tile
-     - 0.23% (1.46 mV), limit 1%
+     - 0.23% (1.48 mV), limit 1%
    * - static drop at the top
-     - VSS 2.07% (13 mV) at lane 7's SRAM, limit 2%; VDD within it
+     - 1.91% (12.0 mV), limit 2%
 
-The top's drop was measured with the earlier bump pattern, whose ``VSS``
-columns stopped short of the east end. Each tile counts with its own run's
-power and each SRAM at 3 mW, so the macro's power and both rail currents
-are estimates.
+Each tile counts with its own run's power and each SRAM at 3 mW, so the
+macro's power and both rail currents are estimates.
 
 Known misses
 ============
 
-The macro is not signed off. The misses of the latest sign-off at both
-levels:
+The tile is signed off. The macro is not: its misses in the latest runs are
+below.
 
 .. list-table::
    :header-rows: 1
@@ -402,25 +404,19 @@ levels:
    * - error-free lock from +1,000 ppm with jitter, gate level
      - locks at word 1,024, then 43,328 decision errors in 311,497 symbols
      - error-free within 40,000 cycles
-   * - hold at the top
-     - -30.5 ps at SS, -28.6 ps at FF
-     - 0 ps with 8 ps uncertainty
-   * - hold, flat across the hierarchy
-     - -83.2 ps at SS, -63.5 ps at FF
-     - 0 ps
-   * - clock insertion through the hierarchy
-     - ``clk`` 740.3 ps, ``ring_clk`` 619.1 ps
-     - at most 595 ps
-   * - ``ring_clk`` slew at the top
-     - 220 ps at TT on 337 of 2,020 clock pins; two clock-gate pins at
-       0.77 ns and 0.38 ns at SS
-     - 60 ps at TT; 0.32 ns
    * - port skew at the top
-     - 49.8 ps at one ADC input register of 521
+     - 51.5 ps at 20 of 523 port registers
      - at most 47.05 ps
-   * - static drop at the top
-     - VSS 2.07%
-     - at most 2%
+
+The port-skew miss comes from the registers behind the top's clock gates,
+which arrive 30 to 60 ps after the others and pull the mean arrival away
+from the ADC registers, and from the lanes' trees, whose arrivals spread by
+31 ps once extracted. An ADC register then clocks up to 51.5 ps before the
+mean arrival from which the 376 ps input budget counts, 4.5 ps more than the
+bar allows. Its setup slack against the budget still passes sign-off.
+
+From a zero frequency preset the loop also does not hold lock at offsets
+between about 150 and 650 ppm, for the same reason as the lock miss.
 
 The lock miss (the customer's requirements, item 8) rests on the sampling
 scheme. With one free-running sample per symbol, the cubic interpolator keeps
