@@ -758,17 +758,23 @@ the tile centres in about 210 ps. Wider wires would save a few ps a hop, but the
 kit's M6 and M7 width table allows only 0.032 um and then 0.16 um and up, so
 the trunk keeps the default width.
 
-At each tile centre two SLVT BUFx12f buffers share the hop's net. One drives
-the tile's clock pin and nothing else. The other is the root of the lane's
-own registers, clock gates and SRAM, whose tree the tree builder makes from
-LVT buffers, with clusters of up to 20 sinks within 40 um. The SRAM's clock
-pin hangs on the registers' leaf nearest to it. The top's registers outside
-the lanes (reset synchronizers, ring ports) join the lane nearest to them.
+At each tile centre SLVT BUFx12f buffers share the hop's net. One drives the
+tile's clock pin and nothing else. Another is the root of the lane's own
+registers and clock gates in the south strip, and a third, 2.7 um above the
+tile row, the root of the packers and PCS output registers in the north
+strip. The tree builder makes the trees under the roots from LVT BUFx8 and
+BUFx12, with clusters of up to 12 sinks within 20 um and a buffer every
+30 um above the leaves. A net of these trees whose loads span more than
+30 um is then split in two, the far half taking a copy of its buffer, and
+every leaf that drives more than four registers is a BUFx12. Each SRAM has
+a leaf buffer of its own beside its clock pin, in parallel with the leaf of
+the nearest register. The top's registers outside the lanes (reset
+synchronizers, ring ports) join the lane nearest to them.
 
-The lane's registers are balanced to the tile's registers: the tile's clock
-pin latency plus the tile's internal latency, which its slow Liberty gives
-as the mean of the early and late clock-tree path delay (160 ps for ``clk``,
-133 ps for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root
+Each root's registers are balanced to the tile's registers: the tile's
+clock pin latency plus the tile's internal latency, the mean arrival at the
+tile's registers at SS, which the tile's views give (163.3 ps for ``clk``,
+131.5 ps for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root
 while the difference exceeds one of them, about 35 ps, and one last buffer,
 chosen from a list of sizes and Vt, leaves the smallest difference.
 ``ring_clk`` is balanced the same way, lane by lane.
