@@ -244,7 +244,8 @@ requirements, the plan and the scripts that implement it.
      - serious
      - Each SRAM has a leaf buffer of its own beside its clock pin, in
        parallel with the nearest register leaf.
-     - sign-off ``clocks`` (port skew, slew at TT) on the routed top
+     - sign-off ``clocks`` on the routed top: clock slew 46.9 ps at TT, met;
+       port skew missed for the causes of row 21
    * - 21
      - The lanes are balanced to their tiles on placement estimates only. In
        the first layout extraction spread taps that the tree stage put within
@@ -254,7 +255,11 @@ requirements, the plan and the scripts that implement it.
      - Each clock has a trunk of whole-pitch hops of SLVT buffers, symmetric
        about the middle channel, and the routed spread is measured. A clock
        ECO on the routed database is left until a measurement asks for it.
-     - sign-off ``clocks`` port skew at SS, TT and FF; flat timing ``balance``
+       Routed, the lanes' ADC registers spread by 31 ps and the gated
+       registers pull the mean 30 to 60 ps away, so port skew misses (51.5
+       ps); a root for each lane's clock gates is the next attempt.
+     - sign-off ``clocks`` port skew (missed, listed); flat timing
+       ``balance`` (missed, listed)
    * - 22
      - Leaf clusters of 20 within 40 um with BUFx4 in the trees left 131
        ``clk`` pins over 60 ps at TT in the first layout, among them
@@ -263,14 +268,14 @@ requirements, the plan and the scripts that implement it.
      - Clusters of 12 within 20 um, BUFx8 and BUFx12 only, BUFx12 leaves, a
        north root per lane for the packers, and tree nets wider than 30 um
        split in two.
-     - sign-off ``clocks`` slew at TT on the routed top
+     - sign-off ``clocks`` slew at TT on the routed top: 46.9 ps, met
    * - 23
      - The ``ring_clk`` trunk was planned at a row that ends under the tiles'
        keep-out, and two branch buffers on the spine's first buffers.
      - minor
      - ``ring_clk`` runs two rows under ``clk``; branch buffers sit 2 um
        towards their drivers.
-     - the trunk stage's legalization (no trunk buffer moved)
+     - the trunk stage's legalization: no cell moved more than 1.2 um
    * - 24
      - The tile's views carry one clock-to-output table a pin, so the
        earliest tile outputs come 10 to 14 ps sooner in flat timing than the
@@ -278,7 +283,7 @@ requirements, the plan and the scripts that implement it.
      - minor
      - Hold repair at the top, and its ECO on the routed database, keep 15 ps
        of margin.
-     - ``make flat-timing`` hold at SS and FF
+     - ``make flat-timing`` hold: +21.8 ps at SS, +7.4 ps at FF, met
    * - 25
      - The balance target was the midpoint of the Liberty's early and late
        clock-tree path delays (160 ps) against a measured register mean of
@@ -287,11 +292,13 @@ requirements, the plan and the scripts that implement it.
      - The tile's views give its mean register latency at SS
        (``cdr_lane_latency.txt``), which the top's balance reads. Flat timing
        checks each lane's balance within 10 ps.
-     - ``make flat-timing`` ``balance`` items
+     - ``make flat-timing`` ``balance`` items: 17.7 ps in lane 0 (missed,
+       listed)
    * - 26
      - The IR-drop sources in the sign-off configuration were the first
        layout's bump points, on no strap of the new grid.
      - minor
      - The points are printed again from the new grid by
        ``flow/scripts/top_bumps.tcl``. No CI step compares them.
-     - sign-off ``ir`` on the routed top
+     - sign-off ``ir`` on the routed top: 1.91% with the bump rows 25 um
+       apart, met
