@@ -302,3 +302,12 @@ requirements, the plan and the scripts that implement it.
        ``flow/scripts/top_bumps.tcl``. No CI step compares them.
      - sign-off ``ir`` on the routed top: 1.91% with the bump rows 25 um
        apart, met
+   * - 27
+     - On the sustained workload the macro draws 190 mW (each tile 17 mW),
+       and with bump rows 50 um apart the routed top dropped 2.68% on VDD
+       and 2.07% on VSS at the tiles' centres, against the top's 2%.
+     - serious
+     - Bump rows 25 um apart, five rows at y = 21 to 121 um, so each rail's
+       bumps are 50 um apart along the macro and 25 um across it. The grid
+       is unchanged.
+     - sign-off ``ir`` on the routed top: 1.91%, met

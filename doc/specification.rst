@@ -700,9 +700,11 @@ the strips and channels have M1 and M2 rails and M5 straps of their own.
 
 The static drop limit of 3% per rail is shared as 1% in the tile and 2% at
 the top, with each SRAM taken as 3 mW. The SoC's bumps over the macro are
-16 um pads in columns 25 um apart, VDD and VSS alternating, and rows at
-y = 21, 71 and 121 um, centred on the die's height, so each rail's bumps are
-50 um apart in both directions. Each pad feeds the two M9 straps of its net
+16 um pads in columns 25 um apart, VDD and VSS alternating, and rows 25 um
+apart at y = 21, 46, 71, 96 and 121 um, centred on the die's height, so each
+rail's bumps are 50 um apart along the macro and 25 um across it. With rows
+50 um apart the drop at the tiles' centres, between two rows, read 2.68% on
+the sustained workload (190 mW for the macro). Each pad feeds the two M9 straps of its net
 under it. The columns are an even number, the most that fit with a pad's
 half width and 0.5 um to spare at each end, and are centred on the die: 40
 columns from x = 9.948 um on the 994.896 um die. VDD is the outer column at
