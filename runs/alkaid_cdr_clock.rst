@@ -123,3 +123,19 @@ had to mend every patch of the design. Extraction now runs in a child
 session (``flow/scripts/extract.tcl``), and the working build's ECO routed
 its 292 cells to 0 violations. No clean-checkout run has completed since;
 the figures above come from the working build.
+
+Sign-off
+========
+
+The full ``signoff run`` of the routed top gave SIGNOFF FAIL with 24 checks
+passed, DRC (3 of 3 items, 41 minutes), LVS, routing, equivalence,
+crossings, bench, coverage, mutants and gatesim among them. It failed on
+three rows of ``signoff/pending`` under which nothing failed any more
+(hold, clock slew, electrical slew), on port skew, on IR drop with the bump
+rows 50 um apart (VDD 2.68%, VSS 2.07%) and on ``levels``, which read a
+partial run of the tile from a scratch folder. With those rows removed, the
+bump rows 25 um apart and the scratch folder gone, the affected checks ran
+again: lock, levels, power, IR drop (1.91%), slack, electrical and clocks
+pass, and port skew stays open on its row::
+
+    SIGNOFF PARTIAL alkaid_cdr (not signed off): 6 passed; open: clocks

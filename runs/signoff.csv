@@ -1,16 +1,21 @@
 name,figure,value
-alkaid_cdr,cell_area_um2,1992.63
+alkaid_cdr,bench_decision_errors,51648
+alkaid_cdr,bench_pcs_bits,767328
+alkaid_cdr,bench_pcs_cycles,6000
+alkaid_cdr,cell_area_um2,1723.4
 alkaid_cdr,core_area_um2,136402
 alkaid_cdr,die_area_um2,141295
 alkaid_cdr,excepted_endpoints,2416
 alkaid_cdr,exceptions,16
-alkaid_cdr,hold_slack_ns,-0.03045
+alkaid_cdr,hold_slack_ns,0.006344
+alkaid_cdr,macro_throughput_gbps,135.881
 alkaid_cdr,max_delays_ns,15.941
 alkaid_cdr,period_ns,0.941
-alkaid_cdr,setup_slack_ns,0.100096
+alkaid_cdr,power_mw,189.951
+alkaid_cdr,setup_slack_ns,0.203775
 alkaid_cdr,synth_cells,8793
-alkaid_cdr,timed_endpoints,10670
-alkaid_cdr,wire_length_um,172574
+alkaid_cdr,timed_endpoints,10752
+alkaid_cdr,wire_length_um,165009
 cdr_lane,bench_cycles,12360
 cdr_lane,bench_decision_errors,13228
 cdr_lane,bench_lane_cycles,11488

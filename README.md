@@ -15,9 +15,12 @@ ring on its own 100 MHz clock.
 
 The tile is **signed off**: `signoff run signoff/cdr_lane.toml` gives
 SIGNOFF PASS (27 checks). The macro is **not signed off**. Its full run
-misses port skew by 4.5 ps at 20 of 523 port registers, and the project's
-flat timing misses its own balance check; every other check of the top
-passes on the rebuilt clock trees. Requirement 8 of the customer's
+(24 checks passed, DRC and LVS among them) failed on rows of
+`signoff/pending` that its fixes had made stale and on IR drop with the
+earlier bump rows; with the pending list brought up to date and the bump rows
+25 um apart, the rerun of those checks passes everything but port skew, which
+misses by 4.5 ps at 20 of 523 port registers and stays open. The project's
+flat timing misses its own balance check. Requirement 8 of the customer's
 requirements is not met and cannot be met by this architecture (see Open
 items); its runs stand in the configurations `cdr_lane_lock` and
 `alkaid_cdr_lock`, which stay open.
