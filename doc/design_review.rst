@@ -257,7 +257,9 @@ requirements, the plan and the scripts that implement it.
        ECO on the routed database is left until a measurement asks for it.
        Routed, the lanes' ADC registers spread by 31 ps and the gated
        registers pull the mean 30 to 60 ps away, so port skew misses (51.5
-       ps); a root for each lane's clock gates is the next attempt.
+       ps). Each lane's clock gates now have a root of their own, balanced
+       apart: routed, before the hold ECO, the port registers then lie
+       within 22.3 ps of the mean at SS.
      - sign-off ``clocks`` port skew (missed, listed); flat timing
        ``balance`` (missed, listed)
    * - 22

@@ -762,9 +762,10 @@ the trunk keeps the default width.
 
 At each tile centre SLVT BUFx12f buffers share the hop's net. One drives the
 tile's clock pin and nothing else. Another is the root of the lane's own
-registers and clock gates in the south strip, and a third, 2.7 um above the
-tile row, the root of the packers and PCS output registers in the north
-strip. The tree builder makes the trees under the roots from LVT BUFx8 and
+registers in the south strip, a third, 2.7 um above the tile row, the root
+of the packers and PCS output registers in the north strip, and a fourth the
+root of the lane's clock gates, so that the registers behind the gates are
+balanced apart from the others. The tree builder makes the trees under the roots from LVT BUFx8 and
 BUFx12, with clusters of up to 12 sinks within 20 um and a buffer every
 30 um above the leaves. A net of these trees whose loads span more than
 30 um is then split in two, the far half taking a copy of its buffer, and

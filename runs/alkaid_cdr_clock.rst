@@ -96,11 +96,22 @@ the mean away from the ADC registers. The lanes' trees, balanced within 4 ps
 on placement estimates, spread by 31 ps once extracted (ADC register means
 from 370.8 ps in lane 0 to 402.0 ps in lane 4).
 
-The fix in progress gives each lane's clock gates a root of their own, so
-that the registers behind them are balanced to the tile apart from the
-others. On placement estimates it leaves every root within 17 ps of its
-tile, the gated roots of lanes 0, 3 and 5 later than the tile by 17.0, 6.8
-and 11.2 ps.
+The next layout gives each lane's clock gates a root of their own, so that
+the registers behind them are balanced to the tile apart from the others.
+On placement estimates it leaves every root within 17 ps of its tile, the
+gated roots of lanes 0, 3 and 5 later than the tile by 17.0, 6.8 and
+11.2 ps. Routed (0 violations) and extracted, before its hold ECO, the port
+registers lie within 22.3 ps of the mean arrival at SS, measured with the
+same mean as sign-off's (``::clock_arrival::latencies``)::
+
+    PORTSKEW SS mean 419.5 worst 22.3 at lanes[5].packer/pcs_data[8], 0 of 520 over 47.05
+    PORTSKEW TT mean 334.1 worst 22.1 at lanes[5].packer/pcs_data[8], 0 of 520 over 47.05
+    PORTSKEW FF mean 287.4 worst 20.9 at lanes[5].packer/pcs_data[8], 0 of 520 over 47.05
+
+The same measurement on the recorded layout gave 51.5 ps with 20 registers
+over, as sign-off did. That layout's hold ECO, final stage and sign-off had
+not run when this record was written, so the recorded figures above remain
+those of the layout without gate roots.
 
 Flat timing's balance item, which holds each lane's mean arrival at its top
 registers within 10 ps of the tile's, also misses: 17.7 ps in lane 0 at SS

@@ -74,9 +74,16 @@ foreach inst [$block getInsts] {
 
 # Registers north of the tile row, the packers and PCS output registers,
 # get a root of their own in the north strip. A tree from the south reached
-# them over the tiles with 270 ps of slew at TT.
-proc register_side {inst} {
+# them over the tiles with 270 ps of slew at TT. The lane's clock gates get
+# a root of their own too, so that the registers behind them can be balanced
+# apart from the others: in the first tree of this structure they came 30 to
+# 60 ps after the ungated registers and pulled the mean arrival, from which
+# the port budgets count, away from the ADC registers.
+proc sink_side {inst} {
   global tile_y tile_height
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return gate
+  }
   set box [$inst getBBox]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   return [expr {$y > $tile_y + $tile_height ? "north" : "lane"}]
@@ -108,7 +115,7 @@ proc build_trunk {clock prefix trunk_y x_offset} {
     if {[[$inst getMaster] getName] eq "cdr_lane"} {
       lset tile_pins $lane $iterm
     } else {
-      dict lappend sinks "$lane [register_side $inst]" $iterm
+      dict lappend sinks "$lane [sink_side $inst]" $iterm
     }
     $iterm disconnect
   }
@@ -154,11 +161,11 @@ proc build_trunk {clock prefix trunk_y x_offset} {
       $tap_net setSigType CLOCK
       [$tap findITerm Y] connect $tap_net
       [lindex $tile_pins $lane] connect $tap_net
-      foreach {side root_y} [list lane $trunk_y north $north_root_y] {
+      foreach {side root_y root_x} [list lane $trunk_y 3.0 north $north_root_y 3.0 gate $trunk_y 6.0] {
         if {![dict exists $sinks "$lane $side"]} {
           continue
         }
-        set register_root [add_buffer ${prefix}_${side}_$lane $clock_tap_buffer [expr {$tap_x + $x_offset + 3.0}] $root_y]
+        set register_root [add_buffer ${prefix}_${side}_$lane $clock_tap_buffer [expr {$tap_x + $x_offset + $root_x}] $root_y]
         lappend loads $register_root
         set root_net [odb::dbNet_create $block ${prefix}_${side}_${lane}_net]
         $root_net setSigType CLOCK

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 # behind clock gates are listed too, since only listed nets get a tree.
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clock|ring)_trunk_(lane|north)_[0-7]_net$} [$net getName]]} {
+  if {[regexp {^(clock|ring)_trunk_(lane|north|gate)_[0-7]_net$} [$net getName]]} {
     lappend tree_nets [$net getName]
   }
 }
@@ -260,25 +260,50 @@ proc tile_internal_latency {clock} {
   error "no latency of $clock in the tile's views"
 }
 
+# The lane and root of a clock net: its buffers and clock gates are followed
+# up to a root's net.
+proc root_of {net} {
+  while {$net ne "NULL"} {
+    if {[regexp {^(?:clock|ring)_trunk_(lane|north|gate)_([0-7])_net$} [$net getName] -> side lane]} {
+      return "$lane $side"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Mean slow-corner latency in ps of each lane's clock pins, by lane and
-# side: the tile's pin, and the registers under the south and the north
-# root, from one timing update.
+# side: the tile's pin, and the registers under each of the lane's roots,
+# from one timing update. Registers under no root (the top's own ring and
+# reset registers) are left out.
 proc lane_latencies {clock} {
-  global tile_y tile_height
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set name [get_full_name $pin]
-    if {![regexp {^lanes\[([0-7])\]\.(tile/)?} $name -> lane tile]} {
-      continue
-    }
-    if {$tile ne ""} {
-      set side tile
+    if {[regexp {^lanes\[([0-7])\]\.tile/} $name -> lane]} {
+      set key "$lane tile"
     } else {
-      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set side [expr {$y > $tile_y + $tile_height ? "north" : "lane"}]
+      if {![dict exists $::clock_roots $name]} {
+        dict set ::clock_roots $name [root_of [[sta::sta_to_db_pin $pin] getNet]]
+      }
+      set key [dict get $::clock_roots $name]
+      if {$key eq ""} {
+        continue
+      }
     }
-    dict lappend sums "$lane $side" [dict get $corners slow]
+    dict lappend sums $key [dict get $corners slow]
   }
   set means [dict create]
   dict for {key values} $sums {
@@ -297,7 +322,7 @@ proc lane_differences {clock internal} {
     if {![dict exists $means "$lane tile"]} {
       error "no tile clock pin of $clock in lane $lane"
     }
-    foreach side {lane north} {
+    foreach side {lane north gate} {
       if {[dict exists $means "$lane $side"]} {
         dict set differences "$lane $side" \
           [expr {[dict get $means "$lane tile"] + $internal - [dict get $means "$lane $side"]}]
@@ -350,7 +375,7 @@ proc balance_lanes {clock prefix} {
     set added {}
     for {set lane 0} {$lane < 8} {incr lane} {
       set late 0
-      foreach side {lane north} {
+      foreach side {lane north gate} {
         if {[dict exists $differences "$lane $side"] && [dict get $differences "$lane $side"] < -$step / 2.0} {
           set late 1
         }
@@ -362,7 +387,7 @@ proc balance_lanes {clock prefix} {
         lappend added "$lane tap"
         continue
       }
-      foreach side {lane north} {
+      foreach side {lane north gate} {
         if {![dict exists $differences "$lane $side"] || [dict get $differences "$lane $side"] <= $step} {
           continue
         }
@@ -433,6 +458,7 @@ proc balance_lanes {clock prefix} {
     [format_differences $differences]]
 }
 
+set clock_roots [dict create]
 balance_lanes clk clock_trunk
 balance_lanes ring_clk ring_trunk
 detailed_placement

@@ -87,8 +87,11 @@ SRAM has a typical view only, so every figure through it is an estimate.
   clock gates arrive 30 to 60 ps after the others and pull the mean away from
   the ADC registers, and the lanes' trees spread by 31 ps once extracted.
   Flat timing's balance check misses for the same reasons (17.7 ps against
-  10 ps). A root for each lane's clock gates, balanced on its own, is the
-  next attempt (`runs/alkaid_cdr_clock.rst`).
+  10 ps). The committed flow gives each lane's clock gates a root of its
+  own, balanced apart; routed with it, before the hold ECO, the port
+  registers lie within 22.3 ps of the mean at SS, but that layout has not
+  yet been through its ECO, final stage and sign-off
+  (`runs/alkaid_cdr_clock.rst`).
 - **Tile size.** 38,298 cells against the planned 26,000 (`runs/ffe_taps.rst`).
 - **`make signoff` from a clean checkout** ran once, at commit `b139350`: both
   levels rebuilt from the sources through detailed routing of the top, and
