@@ -163,3 +163,13 @@ without taps, fill and decap.
      - 256,709
      -
      - ``alkaid_cdr_clock.rst``
+   * - top with a clock root for each lane's clock gates
+     - ``alkaid_cdr``
+     - detailed route (hold ECO running)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``alkaid_cdr_clock.rst``
