@@ -20,16 +20,37 @@ step() {
   tail -3 "build/signoff_logs/$name.log"
 }
 
-# RELEASE=1 runs the main configurations with the release bars.
-release=()
+# RELEASE=1 runs the main configurations with the release bars, and
+# RECORD=1 writes their figures to runs/signoff.csv.
+main_flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
-  release=(--release)
+  main_flags+=(--release)
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+  main_flags+=(--record)
 fi
 
-step signoff_cdr_lane signoff run signoff/cdr_lane.toml "${release[@]}" --out build/signoff/cdr_lane
-step signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml "${release[@]}" --out build/signoff/alkaid_cdr
-step signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml --out build/signoff/cdr_lane_lock
-step signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml --out build/signoff/alkaid_cdr_lock
+# The four configurations run side by side on fixed core counts, the two
+# tile runs one after the other, while the project's own checks run in the
+# foreground; the configurations' results are collected at the end.
+run_config() {
+  local name=$1
+  shift
+  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
+    echo passed >"build/signoff_logs/$name.status"
+  else
+    echo failed >"build/signoff_logs/$name.status"
+  fi
+}
+
+rm -f build/signoff_logs/*.status
+(
+  run_config signoff_cdr_lane signoff run signoff/cdr_lane.toml -j 4 "${main_flags[@]}" --out build/signoff/cdr_lane
+  run_config signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml -j 4 --out build/signoff/cdr_lane_lock
+) &
+run_config signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml -j 4 "${main_flags[@]}" --out build/signoff/alkaid_cdr &
+run_config signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml -j 4 --out build/signoff/alkaid_cdr_lock &
+
 step four_state make four-state
 step four_state_bad make four-state-bad
 step loop_latency make loop-latency
@@ -43,6 +64,19 @@ step physical_figures_bad make physical-figures-bad
 step check_views make check-views
 step check_views_bad make check-views-bad
 step manifest_bad make manifest-bad
+
+wait
+
+for name in signoff_cdr_lane signoff_alkaid_cdr signoff_cdr_lane_lock signoff_alkaid_cdr_lock; do
+  echo "== $name"
+  if [ "$(cat "build/signoff_logs/$name.status" 2>/dev/null)" = passed ]; then
+    results+=("$name: passed")
+  else
+    failed=$((failed + 1))
+    results+=("$name: FAILED, see build/signoff_logs/$name.log")
+  fi
+  tail -3 "build/signoff_logs/$name.log"
+done
 
 printf '%s\n' "${results[@]}"
 echo "$failed steps failed"
