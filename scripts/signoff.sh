@@ -20,8 +20,9 @@ step() {
   tail -3 "build/signoff_logs/$name.log"
 }
 
-# RELEASE=1 runs the main configurations with the release bars, and
-# RECORD=1 writes their figures to runs/signoff.csv.
+# RELEASE=1 runs the main configurations with the release bars, which
+# compare their figures with runs/signoff.csv; RECORD=1, in a run without
+# RELEASE, writes that file.
 main_flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
   main_flags+=(--release)
@@ -30,9 +31,10 @@ if [ "${RECORD:-0}" = 1 ]; then
   main_flags+=(--record)
 fi
 
-# The four configurations run side by side on fixed core counts, the two
-# tile runs one after the other, while the project's own checks run in the
-# foreground; the configurations' results are collected at the end.
+# The configurations run in the background while the project's own checks
+# run in the foreground. The top's power, IR drop and levels read the tile's
+# own run, so the top starts once that has ended. The two top runs each hold
+# about 30 GB while they check routing, so they run one after the other.
 run_config() {
   local name=$1
   shift
@@ -48,8 +50,13 @@ rm -f build/signoff_logs/*.status
   run_config signoff_cdr_lane signoff run signoff/cdr_lane.toml -j 4 "${main_flags[@]}" --out build/signoff/cdr_lane
   run_config signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml -j 4 --out build/signoff/cdr_lane_lock
 ) &
-run_config signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml -j 4 "${main_flags[@]}" --out build/signoff/alkaid_cdr &
-run_config signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml -j 4 --out build/signoff/alkaid_cdr_lock &
+(
+  while [ ! -e build/signoff_logs/signoff_cdr_lane.status ]; do
+    sleep 10
+  done
+  run_config signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml -j 4 "${main_flags[@]}" --out build/signoff/alkaid_cdr
+  run_config signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml -j 4 --out build/signoff/alkaid_cdr_lock
+) &
 
 step four_state make four-state
 step four_state_bad make four-state-bad
