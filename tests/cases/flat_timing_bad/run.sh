@@ -19,11 +19,12 @@ for file in "$top_netlist" "$top_spef" "$tile_netlist" "$tile_spef"; do
 done
 
 # constraints
-# clk at 450 ps, no output delay on the PCS ports, and 600 ps of source
-# latency on clk, for the loop, constraint and insertion lines.
+# clk at 450 ps, no output delay on the PCS ports, and the clock paths' late
+# delays doubled, for the loop, constraint and insertion lines. The insertion
+# is counted from the port, so a source latency would not show there.
 sed -e 's/-name clk -period 941 /-name clk -period 450 /' \
   -e '/pcs_data\* pcs_valid\*/d' constraints/alkaid_cdr_func.sdc >"$out/short_period.sdc"
-echo 'set_clock_latency -source 600 [get_clocks clk]' >>"$out/short_period.sdc"
+echo 'set_timing_derate -clock -late 2.0' >>"$out/short_period.sdc"
 if ! grep -q -- '-period 450' "$out/short_period.sdc" || grep -q 'pcs_data\*' "$out/short_period.sdc"; then
   echo "the functional SDC no longer has the lines that the faults replace"
   exit 1
