@@ -2,20 +2,20 @@ name,figure,value
 alkaid_cdr,bench_decision_errors,51648
 alkaid_cdr,bench_pcs_bits,767328
 alkaid_cdr,bench_pcs_cycles,6000
-alkaid_cdr,cell_area_um2,1723.4
+alkaid_cdr,cell_area_um2,1765.38
 alkaid_cdr,core_area_um2,136402
 alkaid_cdr,die_area_um2,141295
 alkaid_cdr,excepted_endpoints,2416
 alkaid_cdr,exceptions,16
-alkaid_cdr,hold_slack_ns,0.006344
+alkaid_cdr,hold_slack_ns,0.004037
 alkaid_cdr,macro_throughput_gbps,135.881
 alkaid_cdr,max_delays_ns,15.941
 alkaid_cdr,period_ns,0.941
-alkaid_cdr,power_mw,189.951
-alkaid_cdr,setup_slack_ns,0.203775
+alkaid_cdr,power_mw,190.077
+alkaid_cdr,setup_slack_ns,0.185191
 alkaid_cdr,synth_cells,8793
 alkaid_cdr,timed_endpoints,10752
-alkaid_cdr,wire_length_um,165009
+alkaid_cdr,wire_length_um,164605
 cdr_lane,bench_cycles,12360
 cdr_lane,bench_decision_errors,13228
 cdr_lane,bench_lane_cycles,11488
@@ -34,3 +34,15 @@ cdr_lane,setup_slack_ns,0.010011
 cdr_lane,synth_cells,38298
 cdr_lane,timed_endpoints,10450
 cdr_lane,wire_length_um,151098
+cdr_lane_lock,cell_area_um2,4825.56
+cdr_lane_lock,core_area_um2,8393.41
+cdr_lane_lock,die_area_um2,8801.19
+cdr_lane_lock,excepted_endpoints,766
+cdr_lane_lock,exceptions,17
+cdr_lane_lock,hold_slack_ns,0.007826
+cdr_lane_lock,max_delays_ns,15.941
+cdr_lane_lock,period_ns,0.941
+cdr_lane_lock,setup_slack_ns,0.010011
+cdr_lane_lock,synth_cells,38298
+cdr_lane_lock,timed_endpoints,10450
+cdr_lane_lock,wire_length_um,151098
