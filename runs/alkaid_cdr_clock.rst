@@ -109,13 +109,113 @@ same mean as sign-off's (``::clock_arrival::latencies``)::
     PORTSKEW FF mean 287.4 worst 20.9 at lanes[5].packer/pcs_data[8], 0 of 520 over 47.05
 
 The same measurement on the recorded layout gave 51.5 ps with 20 registers
-over, as sign-off did. That layout's hold ECO, final stage and sign-off had
-not run when this record was written, so the recorded figures above remain
-those of the layout without gate roots.
+over, as sign-off did.
+
+The layout with gate roots was built again from the sources by the release
+build (``release_1_0.rst``, commit ``dcd09aa``) and signed off. Sign-off's
+port skew agrees with the measurement before the ECO, and every other clock
+figure holds or improves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without gate roots (``c7fd2de``)
+     - With gate roots (``dcd09aa``)
+   * - port skew at SS, ``clk``
+     - 51.5 ps, 20 of 523 registers over (miss)
+     - 22.2 ps, 0 of 523 over
+   * - port skew at FF, ``clk``
+     -
+     - 20.8 ps
+   * - mean ``clk`` arrival at SS, TT, FF
+     - 414.0, 329.7, 283.7 ps
+     - 419.6, 334.2, 287.5 ps
+   * - mean ``ring_clk`` arrival at SS, TT, FF
+     - 376.3, 302.0, 262.0 ps
+     - 369.4, 296.0, 256.4 ps
+   * - clock slew at TT
+     - 46.9 ps
+     - 47.0 ps
+   * - hold at FF (sign-off)
+     - +6.3 ps
+     - +4.0 ps, at an SRAM data input (estimate)
+   * - flat insertion, ``clk`` and ``ring_clk``
+     - 570.0 and 438.7 ps
+     - 546.2 and 426.0 ps
+   * - flat balance, ``clk`` and ``ring_clk`` (limit 10 ps)
+     - 17.7 ps (lane 0) and 10.4 ps (lane 6)
+     - 15.6 ps (lane 3) and 13.3 ps (lane 1)
+   * - hold cells in the final netlist
+     - 1,869
+     - 2,223
 
 Flat timing's balance item, which holds each lane's mean arrival at its top
-registers within 10 ps of the tile's, also misses: 17.7 ps in lane 0 at SS
-(17.4 ps at FF), and 10.4 ps for ``ring_clk``.
+registers within 10 ps of the tile's, still misses. Its report now lists
+every lane (``make flat-timing`` on the release build, mean of early and
+late arrival, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``clk`` at SS, tile minus top
+     - ``clk`` at FF
+     - ``ring_clk`` at SS
+     - ``ring_clk`` at FF
+   * - 0
+     - 8.7
+     - 12.8
+     - 5.8
+     - 3.5
+   * - 1
+     - 13.0
+     - 13.4
+     - 13.3
+     - 8.2
+   * - 2
+     - 12.5
+     - 12.0
+     - 11.2
+     - 6.4
+   * - 3
+     - 15.6
+     - 15.2
+     - 11.4
+     - 6.4
+   * - 4
+     - 11.2
+     - 12.3
+     - 11.3
+     - 6.5
+   * - 5
+     - 9.0
+     - 11.4
+     - 5.3
+     - 3.2
+   * - 6
+     - 10.2
+     - 10.4
+     - 6.2
+     - 3.9
+   * - 7
+     - 11.7
+     - 11.8
+     - 13.1
+     - 8.1
+
+In every lane the top's registers come early, by 11.5 ps on average for
+``clk`` at SS, and the lanes lie within 4 ps of that mean. The miss is
+therefore mostly a common offset, not a spread between lanes. Two parts
+were read. The balance step left residuals on placement estimates of up to
+9.7 ps early on the register roots and up to 17 ps late on three clock-gate
+roots (``6_cts.log``), because the smallest trim that it tries is a whole
+buffer of about 9 ps and a late root only delays the tile's tap beyond half
+a BUFx4 (17.5 ps). The rest comes from routing: the top's register trees
+are extracted faster than their placement estimate relative to the tile's
+pin. A third attempt would balance to a target that includes this offset,
+measured here, or balance again on global-route parasitics; neither has
+been run, so the item stays open in the pending list with these figures.
 
 make signoff from a clean checkout
 ==================================
@@ -132,8 +232,8 @@ The ECO had extracted parasitics in its own session, which drops the
 router's patches from the database that it writes, so its detailed routing
 had to mend every patch of the design. Extraction now runs in a child
 session (``flow/scripts/extract.tcl``), and the working build's ECO routed
-its 292 cells to 0 violations. No clean-checkout run has completed since;
-the figures above come from the working build.
+its 292 cells to 0 violations. The next clean-checkout run, for release
+1.0, built both levels to GDS (``release_1_0.rst``).
 
 Sign-off
 ========

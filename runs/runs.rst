@@ -165,7 +165,7 @@ without taps, fill and decap.
      - ``alkaid_cdr_clock.rst``
    * - top with a clock root for each lane's clock gates
      - ``alkaid_cdr``
-     - detailed route (hold ECO running)
+     - detailed route (stopped during its hold ECO; built again as the release build)
      -
      -
      -
@@ -173,3 +173,23 @@ without taps, fill and decap.
      - 0
      -
      - ``alkaid_cdr_clock.rst``
+   * - release 1.0 build: ``make signoff`` from a clean checkout at ``89610ab``, tile
+     - ``cdr_lane``
+     - GDS, full sign-off with ``--release``
+     - +10.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,826
+     - ``release_1_0.rst``
+   * - release 1.0 build, top with a clock root for each lane's clock gates
+     - ``alkaid_cdr``
+     - GDS, full sign-off with ``--release``
+     - +185.2
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 1,765 own cells, 141,295 die
+     - ``release_1_0.rst``

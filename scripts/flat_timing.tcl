@@ -450,6 +450,10 @@ if {$mode eq "func"} {
         lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
       set difference [expr {[lindex $means 0] - [lindex $means 1]}]
+      set channel [open $report a]
+      puts $channel [format "balance %-8s lane %d  tile %7.1f ps  top %7.1f ps  difference %6.1f ps" \
+        $name $lane [ps [lindex $means 0]] [ps [lindex $means 1]] [ps $difference]]
+      close $channel
       if {abs($difference) >= abs($worst)} {
         set worst $difference
         set worst_lane $lane
