@@ -114,12 +114,14 @@ Inside the macro each clock has a trunk of its own along the die. The trunk
 is a binary tree of SLVT buffers on M6 and M7 with hops of one lane pitch
 (123.12 um), and every tile centre is four buffers from its root next to the
 clock pin. At each tile centre one buffer drives the tile's clock pin, and
-roots for the lane's own registers in the south strip and in the north strip
-feed trees that are balanced to the registers inside the tile. The
+roots for the lane's own registers in the south strip, for its packers in
+the north strip and for the registers behind its clock gates feed trees that
+are balanced to the registers inside the tile. The
 specification, section Clocks, gives the structure and its budget.
 
 The mean clock arrival at the macro's registers is the insertion delay that
-the SoC balances against. The figures below are measured by sign-off with the
+the SoC balances against. The figures below come from the release 1.0 run
+(commit ``dcd09aa``) and are measured by sign-off with the
 SDC's driver on the clock pin (``BUFx4_ASAP7_75t_R``). The Liberty views give
 each clock pin its least and largest clock-tree path from the pin, without
 the driver.
@@ -132,19 +134,19 @@ the driver.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 414.0 ps
-     - 329.7 ps
-     - 283.7 ps
+     - 419.6 ps
+     - 334.2 ps
+     - 287.5 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 376.3 ps
-     - 302.0 ps
-     - 262.0 ps
+     - 369.4 ps
+     - 296.0 ps
+     - 256.4 ps
 
 The largest arrival through the hierarchy, timed flat at SS with the late
-derate, is 570.0 ps for ``clk`` (at a capture register of lane 0) and
-438.7 ps for ``ring_clk``, within the specification's 595 ps. The skew over
-the top's own registers is 171.9 ps, and the clock slew at TT is at most
-46.9 ps.
+derate, is 546.2 ps for ``clk`` (at a capture register of lane 0) and
+426.0 ps for ``ring_clk``, within the specification's 595 ps. The skew over
+the top's own registers is 130.3 ps, and the clock slew at TT is at most
+47.0 ps.
 
 Port timing
 ===========
@@ -153,7 +155,7 @@ Every port budget counts from the mean clock arrival at the macro's
 registers, not from the clock pin. The SDC refers each delay to the register
 nearest that mean, and sign-off holds every register on a port path within
 5% of the period (47.05 ps) of it, so the whole budget below belongs to the
-SoC. One ADC input register misses that bar (see Known misses).
+SoC. The port registers lie within 22.2 ps of the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +378,7 @@ the top, with each SRAM taken as 3 mW. Sign-off measures power at SS
    * - Figure
      - Value
    * - macro power at SS, sustained workload in all eight lanes
-     - 190.0 mW (estimate)
+     - 190.1 mW (estimate)
    * - current per rail
      - 302 mA, about 3 mA a pad (estimate)
    * - tile power at SS, sustained workload
@@ -384,7 +386,7 @@ the top, with each SRAM taken as 3 mW. Sign-off measures power at SS
    * - static drop in the tile
      - 0.23% (1.48 mV), limit 1%
    * - static drop at the top
-     - 1.91% (12.0 mV), limit 2%
+     - 1.91% (12.0 mV) on ``VSS``, 1.90% on ``VDD``, limit 2%
 
 Each tile counts with its own run's power and each SRAM at 3 mW, so the
 macro's power and both rail currents are estimates.
@@ -392,8 +394,9 @@ macro's power and both rail currents are estimates.
 Known misses
 ============
 
-The tile is signed off. The macro is not: its misses in the latest runs are
-below.
+Both levels pass sign-off in their main configurations (release 1.0 run).
+The customer's requirement 8 is not met, and the project's own flat timing
+misses its balance item.
 
 .. list-table::
    :header-rows: 1
@@ -404,16 +407,16 @@ below.
    * - error-free lock from +1,000 ppm with jitter, gate level
      - locks at word 1,024, then 43,328 decision errors in 311,497 symbols
      - error-free within 40,000 cycles
-   * - port skew at the top
-     - 51.5 ps at 20 of 523 port registers
-     - at most 47.05 ps
+   * - mean arrival at a lane's top registers against its tile's (flat
+       timing, project's own limit)
+     - the top's registers 8.7 to 15.6 ps earlier for ``clk``, 5.3 to 13.3 ps
+       for ``ring_clk``, at SS
+     - within 10 ps
 
-The port-skew miss comes from the registers behind the top's clock gates,
-which arrive 30 to 60 ps after the others and pull the mean arrival away
-from the ADC registers, and from the lanes' trees, whose arrivals spread by
-31 ps once extracted. An ADC register then clocks up to 51.5 ps before the
-mean arrival from which the 376 ps input budget counts, 4.5 ps more than the
-bar allows. Its setup slack against the budget still passes sign-off.
+The balance miss moves no port budget and no sign-off check fails on it.
+Paths from the top's registers into a tile see up to 15.6 ps more skew
+against hold than the tile's views assume, and flat timing of the whole
+macro still passes hold with it (+4.0 ps at FF).
 
 From a zero frequency preset the loop also does not hold lock at offsets
 between about 150 and 650 ppm, for the same reason as the lock miss.

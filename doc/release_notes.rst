@@ -12,10 +12,14 @@ macro (``alkaid_cdr``) places the tile eight times in one row, with the ADC
 input registers, eight 256 x 64 capture SRAMs, the packers that send 16-bit
 words to the PCS, and a configuration ring on its own 100 MHz clock.
 
-Release 1.0 is the hand-off of both levels. The tile is signed off; the
-macro is not, and the misses below stand in the project's pending list with
-their figures. ``make signoff`` from a clean checkout has not yet completed,
-so the figures come from the working build's runs named in the README.
+Release 1.0 is the hand-off of both levels, built by ``make signoff`` from
+a clean checkout (commit ``dcd09aa``). On that build ``signoff run
+--release`` passes at both levels. The design is not signed off: the
+customer's requirement 8 is not met, the project's flat timing misses its
+balance item, and no single ``make signoff`` has yet passed from start to
+end. The figures below come from the release run, whose record is in the
+runs folder, and the misses stand in the project's pending list with their
+figures.
 
 Figures
 =======
@@ -32,32 +36,32 @@ every figure through it is an estimate.
      - Measured
    * - core clock, setup
      - 941 ps at SS
-     - tile +10.0 ps, top +203.8 ps
+     - tile +10.0 ps, top +185.2 ps
    * - hold
      - 0 ps with 8 ps uncertainty
-     - tile +7.8 ps, top +6.3 ps
+     - tile +7.8 ps, top +4.0 ps
    * - both loops single-cycle, flat across the hierarchy
      - met at SS
-     - met in all eight lanes; flat setup +10.0 ps, hold +21.8 ps at SS and
-       +7.4 ps at FF
+     - met in all eight lanes; flat setup +10.0 ps, hold +28.9 ps at SS and
+       +4.0 ps at FF
    * - clock insertion through the hierarchy
      - at most 595 ps
-     - ``clk`` 570.0 ps, ``ring_clk`` 438.7 ps
+     - ``clk`` 546.2 ps, ``ring_clk`` 426.0 ps
    * - mean ``clk`` arrival at the macro's registers
      - the SoC balances to it
-     - 414.0 ps at SS, 329.7 ps at TT, 283.7 ps at FF
+     - 419.6 ps at SS, 334.2 ps at TT, 287.5 ps at FF
    * - port skew at the top
      - at most 47.05 ps
-     - 51.5 ps at 20 of 523 port registers (miss)
+     - 22.2 ps, 0 of 523 port registers over
    * - clock slew at TT
      - at most 60 ps
-     - tile 35.5 ps, top 46.9 ps
+     - tile 35.5 ps, top 47.0 ps
    * - loop latency
      - at most 16 cycles
      - 15 cycles
    * - SLVT share, routed
      - at most 28%
-     - tile 1.2%, top 0.5%, macro 1.1%
+     - tile 1.2%, top 0.7%, macro 1.1%
    * - tile utilization
      - 58%
      - 57.9%
@@ -69,10 +73,11 @@ every figure through it is an estimate.
      - tile 0.23%, top 1.91% (estimate)
    * - power at SS, sustained workload
      -
-     - macro 190.0 mW (estimate), tile 17.15 mW
+     - macro 190.1 mW (estimate), tile 17.15 mW
    * - cells
      - tile 26,000 planned, top 10,000 planned
-     - tile 38,298 synthesized; top 8,793 synthesized, 12,048 placed
+     - tile 38,298 synthesized; top 8,793 synthesized, 12,437 routed
+       (2,223 of them hold delay cells)
    * - lane throughput
      - 7.99 symbols per cycle
      - 7.992 (91,813 symbols in 11,488 cycles)
@@ -97,7 +102,8 @@ every figure through it is an estimate.
      - clean
      - 0 violations at both levels
 
-The tile passes sign-off (SIGNOFF PASS). Exit criterion 2, the gate-level
+Both levels pass ``signoff run`` with the release bars (SIGNOFF PASS). Exit
+criterion 2, the gate-level
 lock simulation of one tile on the final netlist, is the gatesim of the
 ``cdr_lane_lock`` configuration, and it is not met.
 
@@ -115,11 +121,10 @@ Open items
   bit.
 * **Lock range.** From a zero frequency preset the loop does not hold lock
   between about 150 and 650 ppm, for the same reason.
-* **Port skew at the top.** 51.5 ps against 47.05 ps: the registers behind
-  the top's clock gates arrive 30 to 60 ps after the others and pull the
-  mean away from the ADC registers, and the lanes' trees spread by 31 ps
-  once extracted. The project's flat timing misses its balance check (17.7
-  ps against 10 ps) for the same reasons.
+* **Balance across the tile's edge.** In flat timing the mean arrival at a
+  lane's top registers is 8.7 to 15.6 ps earlier than at its tile's for
+  ``clk`` at SS, against the project's own limit of 10 ps. Sign-off's port
+  skew (22.2 ps) and hold pass with it.
 * **Tile size.** 38,298 cells against the planned 26,000.
 * **Timing views.** The Liberty views are nominal, so the setup and hold
   constraints at the tile's inputs carry none of the 5% derate inside the

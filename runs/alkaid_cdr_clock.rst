@@ -206,16 +206,21 @@ late arrival, in ps):
 
 In every lane the top's registers come early, by 11.5 ps on average for
 ``clk`` at SS, and the lanes lie within 4 ps of that mean. The miss is
-therefore mostly a common offset, not a spread between lanes. Two parts
-were read. The balance step left residuals on placement estimates of up to
-9.7 ps early on the register roots and up to 17 ps late on three clock-gate
-roots (``6_cts.log``), because the smallest trim that it tries is a whole
+therefore mostly a common offset, not a spread between lanes. The tile's
+side was read first: in flat timing the loads of each tile's clock pin
+see 262 to 278 ps and the tile's registers 424 to 439 ps, so the tile's own
+tree takes 161 to 164 ps in place, as its views state (163.3 ps). The
+offset is on the top's side. Timed at the top with its extracted
+parasitics, each lane's registers arrive 150.5 to 157.4 ps after its tile's
+pin, against the 163.3 ps that the balance step aimed at on placement
+estimates. The balance step also left residuals on placement estimates of
+up to 9.7 ps early on register roots and up to 17 ps late on three
+clock-gate roots (``6_cts.log``), because its smallest trim is a whole
 buffer of about 9 ps and a late root only delays the tile's tap beyond half
-a BUFx4 (17.5 ps). The rest comes from routing: the top's register trees
-are extracted faster than their placement estimate relative to the tile's
-pin. A third attempt would balance to a target that includes this offset,
-measured here, or balance again on global-route parasitics; neither has
-been run, so the item stays open in the pending list with these figures.
+a BUFx4. A third attempt would balance to the extracted relation between
+the tile's pin and the top's registers, measured after routing, and not to
+the placement estimate. It has not been run, so the item stays open in the
+pending list with these figures.
 
 make signoff from a clean checkout
 ==================================

@@ -16,6 +16,18 @@ alkaid_cdr,setup_slack_ns,0.185191
 alkaid_cdr,synth_cells,8793
 alkaid_cdr,timed_endpoints,10752
 alkaid_cdr,wire_length_um,164605
+alkaid_cdr_lock,cell_area_um2,1765.38
+alkaid_cdr_lock,core_area_um2,136402
+alkaid_cdr_lock,die_area_um2,141295
+alkaid_cdr_lock,excepted_endpoints,2416
+alkaid_cdr_lock,exceptions,16
+alkaid_cdr_lock,hold_slack_ns,0.004037
+alkaid_cdr_lock,max_delays_ns,15.941
+alkaid_cdr_lock,period_ns,0.941
+alkaid_cdr_lock,setup_slack_ns,0.185191
+alkaid_cdr_lock,synth_cells,8793
+alkaid_cdr_lock,timed_endpoints,10752
+alkaid_cdr_lock,wire_length_um,164605
 cdr_lane,bench_cycles,12360
 cdr_lane,bench_decision_errors,13228
 cdr_lane,bench_lane_cycles,11488

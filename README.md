@@ -13,17 +13,16 @@ ring on its own 100 MHz clock.
 
 ![routed top](runs/alkaid_cdr_routed.png)
 
-The tile is **signed off**: `signoff run signoff/cdr_lane.toml` gives
-SIGNOFF PASS (27 checks). The macro is **not signed off**. Its full run
-(24 checks passed, DRC and LVS among them) failed on rows of
-`signoff/pending` that its fixes had made stale and on IR drop with the
-earlier bump rows; with the pending list brought up to date and the bump rows
-25 um apart, the rerun of those checks passes everything but port skew, which
-misses by 4.5 ps at 20 of 523 port registers and stays open. The project's
-flat timing misses its own balance check. Requirement 8 of the customer's
-requirements is not met and cannot be met by this architecture (see Open
-items); its runs stand in the configurations `cdr_lane_lock` and
-`alkaid_cdr_lock`, which stay open.
+The design is **not signed off**. On the release 1.0 build, made by
+`make signoff` from a clean checkout (commit `dcd09aa`), `signoff run
+--release` gives SIGNOFF PASS for both levels, `cdr_lane` (28 checks) and
+`alkaid_cdr` (30 checks) (`runs/release_1_0.rst`). Three things stand
+between that and sign-off: the project's flat timing passes both loops and
+the insertion limit but misses its own balance item; no single `make
+signoff` has passed from start to end; and requirement 8 of the customer's
+requirements is not met and cannot be met by this architecture. Its runs
+stand in the configurations `cdr_lane_lock` and `alkaid_cdr_lock`, which
+stay open. Every open item is listed below with its figure and cause.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
 README and in the specification (section RTL freeze). None of the runs since
@@ -32,28 +31,29 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst` and the sign-off reports
-recorded in `runs/signoff.csv`. The tile's are from its full run on the tile
-rebuilt at commit `8c5ac57`; the top's from the layout routed at commit
-`c7fd2de` (run "top with rebuilt clock trees" in `runs/runs.rst`), with the
-bump rows of commit `401c137` for IR drop. Timing is extracted, setup at SS
-and hold at FF, with 5% derates and the specification's uncertainty. The
-SRAM has a typical view only, so every figure through it is an estimate.
+Figures come from the release 1.0 run (`runs/release_1_0.rst`): both
+levels built from a clean checkout at commit `dcd09aa`, sign-off of the tile
+at `dcd09aa` and of the top at `fc64111` (which changes no design or flow
+file), and the project's own checks on the same build. Timing is extracted,
+setup at SS and hold at FF, with 5% derates and the specification's
+uncertainty. The SRAM has a typical view only, so every figure through it is
+an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS | tile +10.0 ps; top +203.8 ps | `signoff run`, both levels |
-| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +6.3 ps | as above |
-| flat timing, both loops single-cycle | met at SS | met in all eight lanes; flat setup +10.0 ps, hold +21.8 ps (SS) and +7.4 ps (FF) | `make flat-timing` |
-| clock insertion through the hierarchy | at most 595 ps | `clk` 570.0 ps, `ring_clk` 438.7 ps | `make flat-timing` |
-| port skew at the top | within 47.05 ps of the mean | 51.5 ps at 20 of 523 registers (**miss**) | `signoff run alkaid_cdr` |
-| clock slew | 60 ps at TT | tile 35.5 ps, top 46.9 ps | `signoff run`, both levels |
-| SLVT share, routed | at most 28% | tile 1.2%, top 0.5%, macro 1.1% | `make physical-figures` |
+| core clock, setup | 941 ps at SS | tile +10.0 ps; top +185.2 ps | `signoff run --release`, both levels |
+| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +4.0 ps (at an SRAM input, estimate) | as above |
+| flat timing, both loops single-cycle | met at SS | met in all eight lanes (decision +605.85 ps, integrator +156.08 ps, phase +62.89 ps); flat setup +10.0 ps, hold +28.9 ps (SS) and +4.0 ps (FF) | `make flat-timing` |
+| clock insertion through the hierarchy | at most 595 ps | `clk` 546.2 ps, `ring_clk` 426.0 ps | `make flat-timing` |
+| top registers balanced to the tile's (project's own limit) | within 10 ps | 8.7 to 15.6 ps for `clk`, 5.3 to 13.3 ps for `ring_clk` (**miss**) | `make flat-timing` |
+| port skew at the top | within 47.05 ps of the mean | 22.2 ps, 0 of 523 registers over | `signoff run --release alkaid_cdr` |
+| clock slew | 60 ps at TT | tile 35.5 ps, top 47.0 ps | `signoff run --release`, both levels |
+| SLVT share, routed | at most 28% | tile 1.2%, top 0.7%, macro 1.1% | `make physical-figures` |
 | tile utilization | 58% | 57.9% routed | `signoff run`, `make physical-figures` |
 | outline | 7:1, tiles in one row, channels at most 10 um | 994.896 x 142.02 um (141,295 um2, 7.005:1), channels 9.936 um | `make physical-figures` |
-| static IR drop | 1% tile, 2% top | tile 0.23%; top 1.91% (sustained workload, 190 mW for the macro with SRAMs at 3 mW each: an estimate) | `signoff run` |
+| static IR drop | 1% tile, 2% top | tile 0.23%; top 1.91% (sustained workload, 190.1 mW for the macro with SRAMs at 3 mW each: an estimate) | `signoff run --release` |
 | tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 37,986 placed | `signoff run cdr_lane` |
-| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 12,048 placed (1,869 hold cells) | `signoff run alkaid_cdr` |
+| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 12,437 routed (2,223 hold delay cells) | `signoff run alkaid_cdr` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
 | lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` sustained run |
 | macro throughput | 135.8 Gb/s | 135.88 Gb/s | `alkaid_cdr` sustained run |
@@ -61,7 +61,7 @@ SRAM has a typical view only, so every figure through it is an estimate.
 | lock from +1,000 ppm with jitter, error-free within 40,000 cycles | error-free, gate level | locks at word 1,024, then 43,328 errors in 311,497 symbols, on the RTL and both netlists (**miss**) | `cdr_lane_lock` configuration |
 | scan | full scan, every chain shifts | every flop on a chain; tile 806, 809, 807, 157; top 6,957, 6,985, 6,972, 1,738 | `make scan-shift` |
 | no unknown control output after reset | four-state run | none at either level | `make four-state` |
-| DRC, LVS, routing | clean | 0 violations at both levels | `signoff run` |
+| DRC, LVS, routing | clean | 0 violations at both levels | `signoff run --release` |
 
 ## Open items
 
@@ -83,20 +83,22 @@ SRAM has a typical view only, so every figure through it is an estimate.
   about 150 and 650 ppm, for the same reason; the top's workload run shows
   lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
   1,000 ppm (`runs/lane_lock_study.rst`).
-- **Port skew at the top.** 51.5 ps against 47.05 ps: the registers behind
-  clock gates arrive 30 to 60 ps after the others and pull the mean away from
-  the ADC registers, and the lanes' trees spread by 31 ps once extracted.
-  Flat timing's balance check misses for the same reasons (17.7 ps against
-  10 ps). The committed flow gives each lane's clock gates a root of its
-  own, balanced apart; routed with it, before the hold ECO, the port
-  registers lie within 22.3 ps of the mean at SS, but that layout has not
-  yet been through its ECO, final stage and sign-off
-  (`runs/alkaid_cdr_clock.rst`).
+- **Balance across the tile's edge.** Flat timing holds each lane's mean
+  arrival at its top registers within 10 ps of its tile's, a limit of the
+  project's own. The top's registers come 8.7 to 15.6 ps early for `clk` in
+  every lane. The tile's tree takes the 163.3 ps that its views state, but
+  once extracted the top's registers arrive 150.5 to 157.4 ps after their
+  tile's pin, where the balance on placement estimates aimed at 163.3 ps
+  (`runs/alkaid_cdr_clock.rst`). Two attempts (one register root a lane,
+  then a root for each lane's clock gates) missed; balancing to the
+  extracted relation has not been tried. Sign-off's port skew and hold pass
+  with it.
 - **Tile size.** 38,298 cells against the planned 26,000 (`runs/ffe_taps.rst`).
-- **`make signoff` from a clean checkout** ran once, at commit `b139350`: both
-  levels rebuilt from the sources through detailed routing of the top, and
-  the top's hold ECO then failed (its extraction dropped the router's
-  patches, fixed in `c7fd2de`). No clean-checkout run has completed since.
+- **`make signoff` in one piece.** The release build came from one
+  `make signoff` in a clean checkout, but its sign-off step failed on faults
+  of the project's scripts and lists (`runs/release_1_0.rst`); after the
+  fixes the configurations were run again by hand on that build. No single
+  `make signoff` has yet passed from start to end.
 
 ## Using the repository
 
@@ -105,7 +107,7 @@ SRAM has a typical view only, so every figure through it is an estimate.
 | `make test` | the CI suite: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the manifest check on faulty views, the four-state and loop latency checks and their faulty inputs, the tile flow through placement with the floorplan and scan check, and the early sign-off runs |
 | `make` or `make views` | both levels to GDS and the hand-off views under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with `build/handoff/MANIFEST` (each view's checksum, database and commit) |
 | `make check-views` | reads the hand-off views as a user would: the top's LEF and Liberty linked in a fresh session, and the tile's Liberty timed against flat timing of the tile |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`); hours, outside CI |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`, `RECORD=1` records the figures in a run without it); hours, outside CI |
 | `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
 | `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | the benches in Verilator with the project's own cell and SRAM models |
 | `make cases` | regenerates `tests/cases/` from the reference model |
