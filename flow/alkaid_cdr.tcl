@@ -265,6 +265,12 @@ set clock_trunk_depth 2.7
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Balanced on placement estimates to the tile's latency alone, the release
+# 1.0 layout read the top's registers 11.5 ps (clk) and 9.7 ps (ring_clk)
+# ahead of the tile's in flat timing at SS, the mean over the eight lanes,
+# while the tile's own tree matched its views. The estimate's bias is added
+# to the target.
+set clock_balance_allowance {clk 16.8 ring_clk 7.1}
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_sram_buffer BUFx8_ASAP7_75t_L
 # Clusters of 20 within 40 um and BUFx4 in the trees left 131 clk pins over

@@ -361,10 +361,10 @@ proc format_differences {differences} {
 # tap, and every root whose registers are earlier than the tile by more than
 # a step gets a buffer, in rounds until neither holds.
 proc balance_lanes {clock prefix} {
-  global block clock_delay_buffer clock_delay_trims
-  set internal [tile_internal_latency $clock]
+  global block clock_delay_buffer clock_delay_trims clock_balance_allowance
+  set internal [expr {[tile_internal_latency $clock] + [dict get $clock_balance_allowance $clock]}]
   set differences [lane_differences $clock $internal]
-  puts [format "balance %s: tile's own tree %.1f ps, tile minus registers in ps: %s" $clock $internal \
+  puts [format "balance %s: tile's own tree with the allowance %.1f ps, tile minus registers in ps: %s" $clock $internal \
     [format_differences $differences]]
 
   # whole buffers
