@@ -267,9 +267,11 @@ set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Balanced on placement estimates to the tile's latency alone, the release
 # 1.0 layout read the top's registers 11.5 ps (clk) and 9.7 ps (ring_clk)
-# ahead of the tile's in flat timing at SS, the mean over the eight lanes,
-# while the tile's own tree matched its views. The estimate's bias is added
-# to the target.
+# ahead of the tile's in flat timing, the mean over the eight lanes at SS,
+# while the tile's own tree matched its views. With those allowances the
+# trial layout still read clk 3.0 ps early at SS and 7.5 ps at FF, and
+# ring_clk 3.4 and 1.9 ps late, so the allowance is the release's offset
+# plus the mean of the trial's two corners.
 set clock_balance_allowance {clk 16.8 ring_clk 7.1}
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_sram_buffer BUFx8_ASAP7_75t_L

@@ -222,6 +222,53 @@ the tile's pin and the top's registers, measured after routing, and not to
 the placement estimate. It has not been run, so the item stays open in the
 pending list with these figures.
 
+Third attempt: an allowance on the balance target
+=================================================
+
+The balance step now aims each lane's roots at the tile's latency plus an
+allowance for the placement estimate's bias (``clock_balance_allowance`` in
+``flow/alkaid_cdr.tcl``). A first trial took the release build's placed
+database, set the allowance to the release's mean offsets (11.5 ps for
+``clk``, 9.7 ps for ``ring_clk``) and ran the top from its clock trunk to the
+final stage (hold ECO: 207 endpoints, 205 delay cells, 0 routing
+violations). ``make flat-timing`` on it, against the release tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build
+     - First trial
+   * - balance ``clk``, SS (worst lane)
+     - 15.6 ps (lane 3)
+     - 7.0 ps (lane 3), lanes from -1.4 to 7.0 ps
+   * - balance ``clk``, FF (worst lane)
+     - 15.2 ps (lane 3)
+     - 11.6 ps (lane 0, miss), lanes from 3.6 to 11.6 ps
+   * - balance ``ring_clk``, SS and FF
+     - 13.3 and 8.2 ps
+     - -5.4 and -2.9 ps
+   * - flat setup, hold at SS, hold at FF
+     - +10.0, +28.9, +4.0 ps
+     - +10.0, +28.9, +7.4 ps
+   * - insertion ``clk``, ``ring_clk``
+     - 546.2, 426.0 ps
+     - 548.4, 428.1 ps
+
+Sign-off's timing checks on the trial (``--only clocks,slack,electrical,corners``,
+not a sign-off) passed: setup +156.1 ps, hold +7.6 ps, port skew 22.2 ps
+before and 29.1 ps now, clock slew 47.7 ps at TT. The trial has 2,300 hold
+delay cells against the release's 2,223.
+
+At SS the balance now passes, and at FF it misses by 1.6 ps in lane 0: the
+offset is about 4.5 ps larger at FF than at SS, since the BUFx4 delay
+chains ahead of the roots speed up more than the tile's SLVT-rooted tree.
+The committed allowance is therefore the release's offset plus the mean of
+the trial's two corners (16.8 ps for ``clk``, 7.1 ps for ``ring_clk``). A
+second trial with it had finished detailed routing and was in its hold ECO
+when this record was written; it has not been judged, and the release
+build, made before the allowance, is the one signed off.
+
 make signoff from a clean checkout
 ==================================
 

@@ -161,6 +161,14 @@ Figures
        +4.0 ps (FF); insertion ``clk`` 546.2 ps, ``ring_clk`` 426.0 ps
      -
 
+After the release runs, both requirement-8 configurations ran again in
+the order that ``scripts/signoff.sh`` now uses, tile first, on the same build
+at ``f4ea52d``: ``cdr_lane_lock`` gave SIGNOFF OPEN with 21 checks passed and
+``alkaid_cdr_lock`` SIGNOFF OPEN with 22 passed (open: bench, coverage,
+mutants, gatesim, power, IR, levels, goals), so both now stand open only on
+their listed rows. CI on a fresh clone of ``85f672c`` passed, 10 steps in
+1,105 s.
+
 Not done
 ========
 

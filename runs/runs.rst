@@ -193,3 +193,13 @@ without taps, fill and decap.
      - 0
      - 1,765 own cells, 141,295 die
      - ``release_1_0.rst``
+   * - trial from the release placement, balance allowance 11.5 and 9.7 ps
+     - ``alkaid_cdr``
+     - final stage; timing checks of sign-off only
+     - +156.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     -
+     - ``alkaid_cdr_clock.rst``

@@ -85,14 +85,16 @@ an estimate.
   1,000 ppm (`runs/lane_lock_study.rst`).
 - **Balance across the tile's edge.** Flat timing holds each lane's mean
   arrival at its top registers within 10 ps of its tile's, a limit of the
-  project's own. The top's registers come 8.7 to 15.6 ps early for `clk` in
-  every lane. The tile's tree takes the 163.3 ps that its views state, but
-  once extracted the top's registers arrive 150.5 to 157.4 ps after their
-  tile's pin, where the balance on placement estimates aimed at 163.3 ps
-  (`runs/alkaid_cdr_clock.rst`). Two attempts (one register root a lane,
-  then a root for each lane's clock gates) missed; balancing to the
-  extracted relation has not been tried. Sign-off's port skew and hold pass
-  with it.
+  project's own. On the release build the top's registers come 8.7 to
+  15.6 ps early for `clk` in every lane: the tile's tree takes the 163.3 ps
+  of its views, but once extracted the top's registers arrive 150.5 to
+  157.4 ps after their tile's pin, where the balance on placement estimates
+  aimed at 163.3 ps. The committed flow adds an allowance for that bias to
+  the balance target. A trial with the release's offsets passed at SS (7.0
+  ps) and missed at FF by 1.6 ps (11.6 ps, lane 0); the allowance now
+  committed also centres the two corners, and its own trial was unfinished
+  at this writing (`runs/alkaid_cdr_clock.rst`). The release build predates
+  the allowance. Sign-off's port skew and hold pass on both.
 - **Tile size.** 38,298 cells against the planned 26,000 (`runs/ffe_taps.rst`).
 - **`make signoff` in one piece.** The release build came from one
   `make signoff` in a clean checkout, but its sign-off step failed on faults
