@@ -261,8 +261,9 @@ before and 29.1 ps now, clock slew 47.7 ps at TT. The trial has 2,300 hold
 delay cells against the release's 2,223.
 
 At SS the balance now passes, and at FF it misses by 1.6 ps in lane 0: the
-offset is about 4.5 ps larger at FF than at SS, since the BUFx4 delay
-chains ahead of the roots speed up more than the tile's SLVT-rooted tree.
+offset is about 4.5 ps larger at FF than at SS. The LVT BUFx4 delay chains
+ahead of the roots may speed up more from SS to FF than the paths to the
+tile's registers do; this was not checked path by path.
 The committed allowance is therefore the release's offset plus the mean of
 the trial's two corners (16.8 ps for ``clk``, 7.1 ps for ``ring_clk``). A
 second trial with it had finished detailed routing and was in its hold ECO
