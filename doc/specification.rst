@@ -777,10 +777,21 @@ synchronizers, ring ports) join the lane nearest to them.
 Each root's registers are balanced to the tile's registers: the tile's
 clock pin latency plus the tile's internal latency, the mean arrival at the
 tile's registers at SS, which the tile's views give (163.3 ps for ``clk``,
-131.5 ps for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root
-while the difference exceeds one of them, about 35 ps, and one last buffer,
-chosen from a list of sizes and Vt, leaves the smallest difference.
-``ring_clk`` is balanced the same way, lane by lane.
+131.5 ps for ``ring_clk``), plus an allowance (16.8 ps for ``clk``, 7.1 ps
+for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root while
+the difference exceeds one of them, about 35 ps, and one last buffer, chosen
+from a list of sizes and Vt, leaves the smallest difference. ``ring_clk`` is
+balanced the same way, lane by lane.
+
+The allowance corrects the bias of the placement estimate on which the
+balance is made. Once routed and extracted, the top's registers arrive
+earlier against the tile's than the estimate shows, by 11.5 ps for ``clk``
+and 9.7 ps for ``ring_clk`` on average over the lanes of the release 1.0
+build. A build balanced with those figures as the allowance still left the
+top's registers early for ``clk`` by 3.0 ps at SS and 7.5 ps at FF, and late
+for ``ring_clk`` by 3.4 and 1.9 ps, so the allowance adds the mean of the
+two corners (5.3 ps for ``clk``, -2.6 ps for ``ring_clk``). Flat timing
+checks the result in every lane at SS and FF against 10 ps.
 
 Inside a tile the tree builder builds one tree for each clock from its port,
 with clusters of up to 20 registers within 30 um, on M4 and M5.

@@ -265,10 +265,40 @@ offset is about 4.5 ps larger at FF than at SS. The LVT BUFx4 delay chains
 ahead of the roots may speed up more from SS to FF than the paths to the
 tile's registers do; this was not checked path by path.
 The committed allowance is therefore the release's offset plus the mean of
-the trial's two corners (16.8 ps for ``clk``, 7.1 ps for ``ring_clk``). A
-second trial with it had finished detailed routing and was in its hold ECO
-when this record was written; it has not been judged, and the release
-build, made before the allowance, is the one signed off.
+the trial's two corners (16.8 ps for ``clk``, 7.1 ps for ``ring_clk``).
+
+A second trial ran the committed allowance the same way, from the release
+build's placed database through the final stage (hold ECO: 207 delay cells,
+0 routing violations), and ``make flat-timing`` against the release tile
+passed every item at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First trial
+     - Second trial
+   * - balance ``clk``, SS
+     - -1.4 to 7.0 ps
+     - -8.8 (lane 7) to 1.9 ps
+   * - balance ``clk``, FF
+     - 3.6 to 11.6 ps (miss)
+     - -1.0 to 7.2 ps (lanes 0 and 5)
+   * - balance ``ring_clk``, SS and FF
+     - -5.4 and -2.9 ps
+     - -2.3 and -2.0 ps
+   * - flat setup, hold at SS, hold at FF
+     - +10.0, +28.9, +7.4 ps
+     - +10.0, +28.9, +7.4 ps
+   * - insertion ``clk``, ``ring_clk``
+     - 548.4, 428.1 ps
+     - 552.4, 423.6 ps
+
+Lane 7's top registers, at the east end of the trunk, are the latest at SS
+(-8.8 ps), so the allowance leaves 1.2 ps at SS and 2.8 ps at FF. The trial
+is not a sign-off: its placement is the release build's, and the
+clean-checkout build at the committed flow is judged in
+``release_1_1.rst``.
 
 make signoff from a clean checkout
 ==================================

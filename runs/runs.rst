@@ -203,3 +203,13 @@ without taps, fill and decap.
      - 0
      -
      - ``alkaid_cdr_clock.rst``
+   * - second trial from the release placement, balance allowance 16.8 and 7.1 ps
+     - ``alkaid_cdr``
+     - final stage; flat timing only (figures are flat, tile included)
+     - +10.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     -
+     - ``alkaid_cdr_clock.rst``
