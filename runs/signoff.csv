@@ -2,20 +2,20 @@ name,figure,value
 alkaid_cdr,bench_decision_errors,51648
 alkaid_cdr,bench_pcs_bits,767328
 alkaid_cdr,bench_pcs_cycles,6000
-alkaid_cdr,cell_area_um2,1765.38
+alkaid_cdr,cell_area_um2,1765.7
 alkaid_cdr,core_area_um2,136402
 alkaid_cdr,die_area_um2,141295
 alkaid_cdr,excepted_endpoints,2416
 alkaid_cdr,exceptions,16
-alkaid_cdr,hold_slack_ns,0.004037
+alkaid_cdr,hold_slack_ns,0.007598
 alkaid_cdr,macro_throughput_gbps,135.881
 alkaid_cdr,max_delays_ns,15.941
 alkaid_cdr,period_ns,0.941
-alkaid_cdr,power_mw,190.077
-alkaid_cdr,setup_slack_ns,0.185191
+alkaid_cdr,power_mw,190.109
+alkaid_cdr,setup_slack_ns,0.190663
 alkaid_cdr,synth_cells,8793
 alkaid_cdr,timed_endpoints,10752
-alkaid_cdr,wire_length_um,164605
+alkaid_cdr,wire_length_um,164752
 alkaid_cdr_lock,cell_area_um2,1765.38
 alkaid_cdr_lock,core_area_um2,136402
 alkaid_cdr_lock,die_area_um2,141295
