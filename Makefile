@@ -8,9 +8,10 @@ PERIOD_NS := 0.941
 TILE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cdr_lane.json'))['files']))")
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
-# runs of the sign-off configurations and of the requirement-8 ones
-TILE_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for f in ('designs/cdr_lane.json', 'designs/cdr_lane_lock.json') for p in json.load(open(f))['bench']['plusargs']))")
-TOP_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split()[0] for f in ('design.json', 'designs/alkaid_cdr_lock.json') for p in json.load(open(f))['bench']['plusargs']))" 2>/dev/null)
+# runs of the sign-off and requirement-8 configurations, each run's
+# plusargs joined by commas (test=capture,ring_ns=2.5)
+TILE_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(','.join(a.lstrip('+') for a in p.split()) for f in ('designs/cdr_lane.json', 'designs/cdr_lane_lock.json') for p in json.load(open(f))['bench']['plusargs']))")
+TOP_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(','.join(a.lstrip('+') for a in p.split()) for f in ('design.json', 'designs/alkaid_cdr_lock.json') for p in json.load(open(f))['bench']['plusargs']))" 2>/dev/null)
 
 .PHONY: all test cases model-check sim-cdr_lane sim-alkaid_cdr signoff-ci signoff views clean
 all: views
@@ -34,14 +35,14 @@ $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: $(TOP_RTL) tb/alkaid_cdr_tb_pkg.sv tb/alka
 	  -Mdir $(SIM_DIR)/alkaid_cdr $(SIM_MODELS) $(TOP_RTL) tb/alkaid_cdr_tb_pkg.sv tb/alkaid_cdr_tb.sv >$(SIM_DIR)/alkaid_cdr.build.log 2>&1
 
 sim-cdr_lane: $(SIM_DIR)/cdr_lane/Vcdr_lane_tb
-	@for t in $(or $(TEST),$(TILE_TESTS)); do \
-	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/cdr_lane.$$t.log 2>&1; \
-	  echo "cdr_lane $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/cdr_lane.$$t.log | tail -1)"; done
+	@for run in $(if $(TEST),test=$(TEST),$(TILE_RUNS)); do \
+	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(PERIOD_NS) >$(SIM_DIR)/cdr_lane.$$run.log 2>&1; \
+	  echo "cdr_lane $$run: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/cdr_lane.$$run.log | tail -1)"; done
 
 sim-alkaid_cdr: $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb
-	@for t in $(or $(TEST),$(TOP_TESTS)); do \
-	  $< +test=$$t +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$t.log 2>&1; \
-	  echo "alkaid_cdr $$t: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/alkaid_cdr.$$t.log | tail -1)"; done
+	@for run in $(if $(TEST),test=$(TEST),$(TOP_RUNS)); do \
+	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(PERIOD_NS) >$(SIM_DIR)/alkaid_cdr.$$run.log 2>&1; \
+	  echo "alkaid_cdr $$run: $$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/alkaid_cdr.$$run.log | tail -1)"; done
 
 # four-state reset and loop latency checks in Icarus, the -bad targets pass
 # only when the check fails on its faulty copy of the RTL
