@@ -244,8 +244,8 @@ requirements, the plan and the scripts that implement it.
      - serious
      - Each SRAM has a leaf buffer of its own beside its clock pin, in
        parallel with the nearest register leaf.
-     - sign-off ``clocks`` on the release build: clock slew 47.0 ps at TT,
-       met; port skew 22.2 ps, met
+     - sign-off ``clocks`` on the release 1.1 build: clock slew 47.6 ps at
+       TT, met; port skew 20.8 ps, met
    * - 21
      - The lanes are balanced to their tiles on placement estimates only. In
        the first layout extraction spread taps that the tree stage put within
@@ -258,10 +258,10 @@ requirements, the plan and the scripts that implement it.
        Routed, the lanes' ADC registers spread by 31 ps and the gated
        registers pull the mean 30 to 60 ps away, so port skew misses (51.5
        ps). Each lane's clock gates now have a root of their own, balanced
-       apart: on the release build the port registers lie within 22.2 ps of
-       the mean at SS.
-     - sign-off ``clocks`` port skew on the release build: 22.2 ps, met;
-       flat timing ``balance``: 15.6 ps in lane 3 (missed, listed)
+       apart: on the release 1.1 build the port registers lie within 20.8 ps
+       of the mean at SS.
+     - sign-off ``clocks`` port skew on the release 1.1 build: 20.8 ps, met;
+       flat timing ``balance``: at most 8.8 ps (lane 7), met
    * - 22
      - Leaf clusters of 20 within 40 um with BUFx4 in the trees left 131
        ``clk`` pins over 60 ps at TT in the first layout, among them
@@ -270,7 +270,7 @@ requirements, the plan and the scripts that implement it.
      - Clusters of 12 within 20 um, BUFx8 and BUFx12 only, BUFx12 leaves, a
        north root per lane for the packers, and tree nets wider than 30 um
        split in two.
-     - sign-off ``clocks`` slew at TT on the release build: 47.0 ps, met
+     - sign-off ``clocks`` slew at TT on the release 1.1 build: 47.6 ps, met
    * - 23
      - The ``ring_clk`` trunk was planned at a row that ends under the tiles'
        keep-out, and two branch buffers on the spine's first buffers.
@@ -285,26 +285,27 @@ requirements, the plan and the scripts that implement it.
      - minor
      - Hold repair at the top, and its ECO on the routed database, keep 15 ps
        of margin.
-     - ``make flat-timing`` hold on the release build: +28.9 ps at SS,
-       +4.0 ps at FF, met
+     - ``make flat-timing`` hold on the release 1.1 build: +28.9 ps at SS,
+       +7.4 ps at FF, met
    * - 25
      - The balance target was the midpoint of the Liberty's early and late
        clock-tree path delays (160 ps) against a measured register mean of
        about 169 ps, and nothing checked the balance across the tile's edge.
      - minor
      - The tile's views give its mean register latency at SS
-       (``cdr_lane_latency.txt``), which the top's balance reads. Flat timing
-       checks each lane's balance within 10 ps.
-     - ``make flat-timing`` ``balance`` items on the release build: 15.6 ps
-       for ``clk`` in lane 3 and 13.3 ps for ``ring_clk`` in lane 1 (missed,
-       listed)
+       (``cdr_lane_latency.txt``), which the top's balance reads with an
+       allowance for the placement estimate's bias. Flat timing checks each
+       lane's balance within 10 ps.
+     - ``make flat-timing`` ``balance`` items on the release 1.1 build: at
+       most 8.8 ps for ``clk`` (lane 7, SS) and 2.3 ps for ``ring_clk``, met;
+       on the release 1.0 build, before the allowance, 15.6 ps (missed)
    * - 26
      - The IR-drop sources in the sign-off configuration were the first
        layout's bump points, on no strap of the new grid.
      - minor
      - The points are printed again from the new grid by
        ``flow/scripts/top_bumps.tcl``. No CI step compares them.
-     - sign-off ``ir`` on the release build: 1.91% with the bump rows 25 um
+     - sign-off ``ir`` on the release 1.1 build: 1.91% with the bump rows 25 um
        apart, met
    * - 27
      - On the sustained workload the macro draws 190 mW (each tile 17 mW),
@@ -314,4 +315,4 @@ requirements, the plan and the scripts that implement it.
      - Bump rows 25 um apart, five rows at y = 21 to 121 um, so each rail's
        bumps are 50 um apart along the macro and 25 um across it. The grid
        is unchanged.
-     - sign-off ``ir`` on the release build: VDD 1.90%, VSS 1.91%, met
+     - sign-off ``ir`` on the release 1.1 build: VDD 1.90%, VSS 1.91%, met

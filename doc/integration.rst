@@ -120,8 +120,8 @@ are balanced to the registers inside the tile. The
 specification, section Clocks, gives the structure and its budget.
 
 The mean clock arrival at the macro's registers is the insertion delay that
-the SoC balances against. The figures below come from the release 1.0 run
-(commit ``dcd09aa``) and are measured by sign-off with the
+the SoC balances against. The figures below come from the release 1.1 run
+(commit ``aa337e1``) and are measured by sign-off with the
 SDC's driver on the clock pin (``BUFx4_ASAP7_75t_R``). The Liberty views give
 each clock pin its least and largest clock-tree path from the pin, without
 the driver.
@@ -134,19 +134,19 @@ the driver.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 419.6 ps
-     - 334.2 ps
-     - 287.5 ps
+     - 433.5 ps
+     - 344.6 ps
+     - 295.9 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 369.4 ps
-     - 296.0 ps
-     - 256.4 ps
+     - 378.9 ps
+     - 303.3 ps
+     - 262.5 ps
 
 The largest arrival through the hierarchy, timed flat at SS with the late
-derate, is 546.2 ps for ``clk`` (at a capture register of lane 0) and
-426.0 ps for ``ring_clk``, within the specification's 595 ps. The skew over
-the top's own registers is 130.3 ps, and the clock slew at TT is at most
-47.0 ps.
+derate, is 552.4 ps for ``clk`` (at a capture register of lane 0) and
+423.6 ps for ``ring_clk``, within the specification's 595 ps. The smallest
+is 357.5 ps for ``clk`` and 333.2 ps for ``ring_clk``, and the clock slew at
+TT is at most 47.6 ps.
 
 Port timing
 ===========
@@ -155,7 +155,7 @@ Every port budget counts from the mean clock arrival at the macro's
 registers, not from the clock pin. The SDC refers each delay to the register
 nearest that mean, and sign-off holds every register on a port path within
 5% of the period (47.05 ps) of it, so the whole budget below belongs to the
-SoC. The port registers lie within 22.2 ps of the mean at SS.
+SoC. The port registers lie within 20.8 ps of the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +394,9 @@ macro's power and both rail currents are estimates.
 Known misses
 ============
 
-Both levels pass sign-off in their main configurations (release 1.0 run).
-The customer's requirement 8 is not met, and the project's own flat timing
-misses its balance item.
+Both levels pass sign-off in their main configurations (release 1.1 run),
+and the project's own checks pass. The customer's requirement 8 is not
+met.
 
 .. list-table::
    :header-rows: 1
@@ -407,16 +407,6 @@ misses its balance item.
    * - error-free lock from +1,000 ppm with jitter, gate level
      - locks at word 1,024, then 43,328 decision errors in 311,497 symbols
      - error-free within 40,000 cycles
-   * - mean arrival at a lane's top registers against its tile's (flat
-       timing, project's own limit)
-     - the top's registers 8.7 to 15.6 ps earlier for ``clk``, 5.3 to 13.3 ps
-       for ``ring_clk``, at SS
-     - within 10 ps
-
-The balance miss moves no port budget and no sign-off check fails on it.
-Paths from the top's registers into a tile see up to 15.6 ps more skew
-against hold than the tile's views assume, and flat timing of the whole
-macro still passes hold with it (+4.0 ps at FF).
 
 From a zero frequency preset the loop also does not hold lock at offsets
 between about 150 and 650 ppm, for the same reason as the lock miss.

@@ -1,5 +1,5 @@
 ============================
-Alkaid-CDR 1.0 release notes
+Alkaid-CDR 1.1 release notes
 ============================
 
 Alkaid-CDR is an eight-lane PAM4 receive DSP with interpolating timing
@@ -12,14 +12,18 @@ macro (``alkaid_cdr``) places the tile eight times in one row, with the ADC
 input registers, eight 256 x 64 capture SRAMs, the packers that send 16-bit
 words to the PCS, and a configuration ring on its own 100 MHz clock.
 
-Release 1.0 is the hand-off of both levels, built by ``make signoff`` from
-a clean checkout (commit ``dcd09aa``). On that build ``signoff run
---release`` passes at both levels. The design is not signed off: the
-customer's requirement 8 is not met, the project's flat timing misses its
-balance item, and no single ``make signoff`` has yet passed from start to
-end. The figures below come from the release run, whose record is in the
-runs folder, and the misses stand in the project's pending list with their
-figures.
+Release 1.1 is the hand-off of both levels. ``make views`` built them from a
+clean checkout, and ``RELEASE=1 make signoff`` on that build, at commit
+``aa337e1``, passed ``signoff run --release`` at both levels and every check
+of the project's own. The design is not signed off, because the customer's
+requirement 8 is not met. The figures below come from the release run, whose
+record is in the runs folder, and the misses stand in the project's pending
+list with their figures.
+
+Release 1.1 differs from 1.0 only in the top's clock balance. Each lane's
+top registers are now balanced to its tile's with an allowance for the
+placement estimate's bias, and flat timing's balance item, missed in 1.0
+(15.6 ps against 10 ps), passes at SS and FF. The tile is unchanged.
 
 Figures
 =======
@@ -36,26 +40,26 @@ every figure through it is an estimate.
      - Measured
    * - core clock, setup
      - 941 ps at SS
-     - tile +10.0 ps, top +185.2 ps
+     - tile +10.0 ps, top +190.7 ps
    * - hold
      - 0 ps with 8 ps uncertainty
-     - tile +7.8 ps, top +4.0 ps
+     - tile +7.8 ps, top +7.6 ps
    * - both loops single-cycle, flat across the hierarchy
      - met at SS
      - met in all eight lanes; flat setup +10.0 ps, hold +28.9 ps at SS and
-       +4.0 ps at FF
+       +7.4 ps at FF
    * - clock insertion through the hierarchy
      - at most 595 ps
-     - ``clk`` 546.2 ps, ``ring_clk`` 426.0 ps
+     - ``clk`` 552.4 ps, ``ring_clk`` 423.6 ps
    * - mean ``clk`` arrival at the macro's registers
      - the SoC balances to it
-     - 419.6 ps at SS, 334.2 ps at TT, 287.5 ps at FF
+     - 433.5 ps at SS, 344.6 ps at TT, 295.9 ps at FF
    * - port skew at the top
      - at most 47.05 ps
-     - 22.2 ps, 0 of 523 port registers over
+     - 20.8 ps, 0 of 523 port registers over
    * - clock slew at TT
      - at most 60 ps
-     - tile 35.5 ps, top 47.0 ps
+     - tile 35.5 ps, top 47.6 ps
    * - loop latency
      - at most 16 cycles
      - 15 cycles
@@ -76,8 +80,8 @@ every figure through it is an estimate.
      - macro 190.1 mW (estimate), tile 17.15 mW
    * - cells
      - tile 26,000 planned, top 10,000 planned
-     - tile 38,298 synthesized; top 8,793 synthesized, 12,437 routed
-       (2,223 of them hold delay cells)
+     - tile 38,298 synthesized; top 8,793 synthesized, 12,439 routed
+       (2,208 of them hold delay cells)
    * - lane throughput
      - 7.99 symbols per cycle
      - 7.992 (91,813 symbols in 11,488 cycles)
@@ -121,11 +125,15 @@ Open items
   bit.
 * **Lock range.** From a zero frequency preset the loop does not hold lock
   between about 150 and 650 ppm, for the same reason.
-* **Balance across the tile's edge.** In flat timing the mean arrival at a
-  lane's top registers is 8.7 to 15.6 ps earlier than at its tile's for
-  ``clk`` at SS, against the project's own limit of 10 ps. Sign-off's port
-  skew (22.2 ps) and hold pass with it.
 * **Tile size.** 38,298 cells against the planned 26,000.
+* **Mutant survivors.** One drawn mutant survives at each level, and both
+  bars pass (tile 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20). At the
+  top, a flipped low bit of a carry-save sum in lane 6's interpolator never
+  reaches the bits that the rounding keeps, shown by an exhaustive model of
+  the adder tree and a bounded proof. In the tile, a reset term of the
+  integrator's clock-gate enable delays the frequency register's clear by
+  one edge inside the reset, and simulation with and without it found every
+  output equal in every cycle. No test can catch either at the ports.
 * **Timing views.** The Liberty views are nominal, so the setup and hold
   constraints at the tile's inputs carry none of the 5% derate inside the
   tile (up to 14.8 ps, measured by ``make check-views``); hold repair at the

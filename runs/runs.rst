@@ -213,3 +213,23 @@ without taps, fill and decap.
      - 0
      -
      - ``alkaid_cdr_clock.rst``
+   * - release 1.1: ``make views`` from a clean checkout at ``c43e35c``, ``RELEASE=1 make signoff`` at ``aa337e1``, tile
+     - ``cdr_lane``
+     - GDS, full sign-off with ``--release``
+     - +10.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,826
+     - ``release_1_1.rst``
+   * - release 1.1, top with the balance allowance of 16.8 and 7.1 ps
+     - ``alkaid_cdr``
+     - GDS, full sign-off with ``--release``
+     - +190.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,766 own cells, 141,295 die
+     - ``release_1_1.rst``

@@ -13,16 +13,18 @@ ring on its own 100 MHz clock.
 
 ![routed top](runs/alkaid_cdr_routed.png)
 
-The design is **not signed off**. On the release 1.0 build, made by
-`make signoff` from a clean checkout (commit `dcd09aa`), `signoff run
---release` gives SIGNOFF PASS for both levels, `cdr_lane` (28 checks) and
-`alkaid_cdr` (30 checks) (`runs/release_1_0.rst`). Three things stand
-between that and sign-off: the project's flat timing passes both loops and
-the insertion limit but misses its own balance item; no single `make
-signoff` has passed from start to end; and requirement 8 of the customer's
-requirements is not met and cannot be met by this architecture. Its runs
-stand in the configurations `cdr_lane_lock` and `alkaid_cdr_lock`, which
-stay open. Every open item is listed below with its figure and cause.
+The design is **not signed off**, because requirement 8 of the customer's
+requirements is not met and cannot be met by this architecture. Every
+other target is met. For release 1.1, `make views` built both levels from a clean
+checkout of `c43e35c`. The top's new figures were then recorded in a run of
+their own and committed (`aa337e1`, which changes no input of the flow), and
+`RELEASE=1 make signoff` in that checkout found every stage up to date and
+gave SIGNOFF PASS with the release bars at both levels, `cdr_lane` (28
+checks) and `alkaid_cdr` (30 checks). Every own check of the project passed
+in the same run (`runs/release_1_1.rst`). The requirement-8
+runs stand in the configurations `cdr_lane_lock` and `alkaid_cdr_lock`,
+which stay open on their listed rows. Every open item is listed below with
+its figure and cause.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
 README and in the specification (section RTL freeze). None of the runs since
@@ -31,29 +33,28 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (`runs/release_1_0.rst`): both
-levels built from a clean checkout at commit `dcd09aa`, sign-off of the tile
-at `dcd09aa` and of the top at `fc64111` (which changes no design or flow
-file), and the project's own checks on the same build. Timing is extracted,
-setup at SS and hold at FF, with 5% derates and the specification's
+Figures come from the release 1.1 run (`runs/release_1_1.rst`): both
+levels built from a clean checkout, and sign-off and the project's own checks
+run by one `make signoff` on that build at commit `aa337e1`. Timing is
+extracted, setup at SS and hold at FF, with 5% derates and the specification's
 uncertainty. The SRAM has a typical view only, so every figure through it is
 an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS | tile +10.0 ps; top +185.2 ps | `signoff run --release`, both levels |
-| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +4.0 ps (at an SRAM input, estimate) | as above |
-| flat timing, both loops single-cycle | met at SS | met in all eight lanes (decision +605.85 ps, integrator +156.08 ps, phase +62.89 ps); flat setup +10.0 ps, hold +28.9 ps (SS) and +4.0 ps (FF) | `make flat-timing` |
-| clock insertion through the hierarchy | at most 595 ps | `clk` 546.2 ps, `ring_clk` 426.0 ps | `make flat-timing` |
-| top registers balanced to the tile's (project's own limit) | within 10 ps | 8.7 to 15.6 ps for `clk`, 5.3 to 13.3 ps for `ring_clk` (**miss**) | `make flat-timing` |
-| port skew at the top | within 47.05 ps of the mean | 22.2 ps, 0 of 523 registers over | `signoff run --release alkaid_cdr` |
-| clock slew | 60 ps at TT | tile 35.5 ps, top 47.0 ps | `signoff run --release`, both levels |
+| core clock, setup | 941 ps at SS | tile +10.0 ps; top +190.7 ps | `signoff run --release`, both levels |
+| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +7.6 ps (at an SRAM input, estimate) | as above |
+| flat timing, both loops single-cycle | met at SS | met in all eight lanes (decision +605.85 ps, integrator +156.08 ps, phase +62.89 ps); flat setup +10.0 ps, hold +28.9 ps (SS) and +7.4 ps (FF) | `make flat-timing` |
+| clock insertion through the hierarchy | at most 595 ps | `clk` 552.4 ps, `ring_clk` 423.6 ps | `make flat-timing` |
+| top registers balanced to the tile's (project's own limit) | within 10 ps | at most 8.8 ps for `clk` (lane 7, SS) and 2.3 ps for `ring_clk` | `make flat-timing` |
+| port skew at the top | within 47.05 ps of the mean | 20.8 ps, 0 of 523 registers over | `signoff run --release alkaid_cdr` |
+| clock slew | 60 ps at TT | tile 35.5 ps, top 47.6 ps | `signoff run --release`, both levels |
 | SLVT share, routed | at most 28% | tile 1.2%, top 0.7%, macro 1.1% | `make physical-figures` |
 | tile utilization | 58% | 57.9% routed | `signoff run`, `make physical-figures` |
 | outline | 7:1, tiles in one row, channels at most 10 um | 994.896 x 142.02 um (141,295 um2, 7.005:1), channels 9.936 um | `make physical-figures` |
 | static IR drop | 1% tile, 2% top | tile 0.23%; top 1.91% (sustained workload, 190.1 mW for the macro with SRAMs at 3 mW each: an estimate) | `signoff run --release` |
 | tile cells | 26,000 planned, 52,000 ceiling | 38,298 synthesized, 37,986 placed | `signoff run cdr_lane` |
-| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 12,437 routed (2,223 hold delay cells) | `signoff run alkaid_cdr` |
+| top cells | 10,000 planned, 20,000 ceiling | 8,793 synthesized, 12,439 routed (2,208 hold delay cells) | `signoff run alkaid_cdr` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
 | lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` sustained run |
 | macro throughput | 135.8 Gb/s | 135.88 Gb/s | `alkaid_cdr` sustained run |
@@ -83,24 +84,24 @@ an estimate.
   about 150 and 650 ppm, for the same reason; the top's workload run shows
   lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
   1,000 ppm (`runs/lane_lock_study.rst`).
-- **Balance across the tile's edge.** Flat timing holds each lane's mean
-  arrival at its top registers within 10 ps of its tile's, a limit of the
-  project's own. On the release build the top's registers come 8.7 to
-  15.6 ps early for `clk` in every lane: the tile's tree takes the 163.3 ps
-  of its views, but once extracted the top's registers arrive 150.5 to
-  157.4 ps after their tile's pin, where the balance on placement estimates
-  aimed at 163.3 ps. The committed flow adds an allowance for that bias to
-  the balance target. A trial with the release's offsets passed at SS (7.0
-  ps) and missed at FF by 1.6 ps (11.6 ps, lane 0); the allowance now
-  committed also centres the two corners, and its own trial was unfinished
-  at this writing (`runs/alkaid_cdr_clock.rst`). The release build predates
-  the allowance. Sign-off's port skew and hold pass on both.
 - **Tile size.** 38,298 cells against the planned 26,000 (`runs/ffe_taps.rst`).
-- **`make signoff` in one piece.** The release build came from one
-  `make signoff` in a clean checkout, but its sign-off step failed on faults
-  of the project's scripts and lists (`runs/release_1_0.rst`); after the
-  fixes the configurations were run again by hand on that build. No single
-  `make signoff` has yet passed from start to end.
+- **Mutant survivors.** Sign-off's mutant bars pass with one survivor at
+  each level, and neither can be caught at the ports, so no test was added.
+  At the top, mutant 1 inverts bit 2 of the linear term's carry-save sum in
+  lane 6's interpolator (`farrow_slot`). The carry word's three low bits are
+  always 0 there, so the flip never carries into bit 11 and up, the only
+  bits that the rounding keeps. An exhaustive model of the compressor tree
+  over all 2,097,152 inputs and a bounded Yosys proof of `farrow_slot`
+  against a copy with that bit inverted (8 cycles from a zero state) found
+  no change of the interpolated sample, where sign-off's own proof stopped
+  at its time limit. In the tile, mutant 92 (`!rst_n` stuck at 0 in the
+  integrator's clock-gate enable, `loop_filter`) clears the frequency
+  register one edge later when a core reset starts with the lane active and
+  no detector word valid. In simulation of every tile run and of 120 further
+  resets in traffic, with and without the mutant, every output was equal in
+  every cycle; the difference ends within 13 edges, inside the reset, and
+  no ring register reads the live integrator. These analyses were run
+  outside the repository and are not repeated by any target.
 
 ## Using the repository
 
@@ -111,7 +112,7 @@ an estimate.
 | `make check-views` | reads the hand-off views as a user would: the top's LEF and Liberty linked in a fresh session, and the tile's Liberty timed against flat timing of the tile |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`, `RECORD=1` records the figures in a run without it); hours, outside CI |
 | `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
-| `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | the benches in Verilator with the project's own cell and SRAM models |
+| `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | every run of both configurations of a level's bench in Verilator, with its plusargs and the project's own cell and SRAM models; `TEST=capture,ring_ns=2.5` runs one |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make -f flow/Makefile.flow LEVEL-STAGE` | one flow stage and those before it (`synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `final`, `gds`, `views`), each saving a database under `build/LEVEL/`; a stage runs again when the content of an input changes |
 
