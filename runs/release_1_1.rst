@@ -128,7 +128,8 @@ Figures
 The tile's figures are release 1.0's: setup +10.0 ps, hold +7.8 ps, 17.15
 mW, IR drop 0.23%, 37,986 cells, coverage 100% and mutants 30 of 30 and 19
 of 20. CI on a fresh clone of ``aa337e1`` passed, 10 steps in 1,214 s, while
-the sign-off step ran beside it.
+the sign-off step ran beside it, and on ``27d99f7``, with this record, in
+1,166 s.
 
 Mutants
 =======
