@@ -121,7 +121,7 @@ specification, section Clocks, gives the structure and its budget.
 
 The mean clock arrival at the macro's registers is the insertion delay that
 the SoC balances against. The figures below come from the release 1.1 run
-(commit ``aa337e1``) and are measured by sign-off with the
+(commit ``33d0d4c``) and are measured by sign-off with the
 SDC's driver on the clock pin (``BUFx4_ASAP7_75t_R``). The Liberty views give
 each clock pin its least and largest clock-tree path from the pin, without
 the driver.

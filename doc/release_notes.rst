@@ -12,10 +12,10 @@ macro (``alkaid_cdr``) places the tile eight times in one row, with the ADC
 input registers, eight 256 x 64 capture SRAMs, the packers that send 16-bit
 words to the PCS, and a configuration ring on its own 100 MHz clock.
 
-Release 1.1 is the hand-off of both levels. ``make views`` built them from a
-clean checkout, and ``RELEASE=1 make signoff`` on that build, at commit
-``aa337e1``, passed ``signoff run --release`` at both levels and every check
-of the project's own. The design is not signed off, because the customer's
+Release 1.1 is the hand-off of both levels. One ``RELEASE=1 make signoff``
+on a clean checkout of commit ``33d0d4c`` built them from the sources, passed
+``signoff run --release`` at both levels and passed every check of the
+project's own. The design is not signed off, because the customer's
 requirement 8 is not met. The figures below come from the release run, whose
 record is in the runs folder, and the misses stand in the project's pending
 list with their figures.

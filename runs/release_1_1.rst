@@ -163,10 +163,51 @@ tool's mutated netlist and on the RTL:
 
 No test can catch either at the ports, so none was added.
 
+Clean-checkout run
+==================
+
+``RELEASE=1 make signoff`` was then run as one command on a fresh clone of
+``33d0d4c`` (the release 1.1 record, which changes no input of the flow)
+with an empty build folder. It built both levels to GDS and the hand-off
+views, ran sign-off at both levels and every check of the project's own,
+and ended with ``0 steps failed``::
+
+    signoff_cdr_lane: passed
+    signoff_alkaid_cdr: passed
+    signoff_cdr_lane_lock: passed
+    signoff_alkaid_cdr_lock: passed
+    0 steps failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``cdr_lane``, synthesis to GDS and the three timing views
+     - 36 min (detailed routing 20 min)
+   * - ``alkaid_cdr``, synthesis to GDS and the three timing views
+     - 90 min (detailed routing 38 min, hold ECO 40 min)
+   * - sign-off of the four configurations and the project's own checks
+     - 2 h 14 min (``alkaid_cdr`` 71 min, DRC 3 of 3 items in 3,799 s)
+   * - whole run
+     - 4 h 20 min
+
+The stages ran slower than in the first release 1.1 build, with the same
+thread counts, but gave the same results. The hold ECO again found 214
+endpoints and routed 207 delay cells to 0 violations. Every hand-off view
+equals the first build's: the netlists, LEF and Liberty views byte for
+byte, the SPEF files but for their date line, and the GDS files record for
+record but for their date records. The verdicts and figures are those of
+the tables above: ``cdr_lane`` SIGNOFF PASS with the release bars (28
+checks), ``alkaid_cdr`` SIGNOFF PASS with the release bars (30 checks; setup
++190.7 ps, hold +7.6 ps, 190.1 mW), ``cdr_lane_lock`` SIGNOFF OPEN (21
+passed) and ``alkaid_cdr_lock`` SIGNOFF OPEN (22 passed) on their
+listed rows, and all 13 own-check steps passed, flat timing with the same
+slacks, loop slacks and balance.
+
 Not done
 ========
 
-The build came from ``make views`` in the clean checkout, and ``make
-signoff`` ran after the record commit on that build, so the sign-off step
-and the build were two commands, although no flow input changed between
-them. The requirement-8 configurations stay open on their rows.
+The requirement-8 configurations stay open on their rows. The sign-off
+command ran without ``--release`` on them, since an open row fails the
+release bars by design.

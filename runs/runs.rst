@@ -233,3 +233,23 @@ without taps, fill and decap.
      - 0
      - 1,766 own cells, 141,295 die
      - ``release_1_1.rst``
+   * - release 1.1: one ``RELEASE=1 make signoff`` from a clean checkout at ``33d0d4c``, tile
+     - ``cdr_lane``
+     - GDS, full sign-off with ``--release``
+     - +10.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,826
+     - ``release_1_1.rst``
+   * - release 1.1: one ``RELEASE=1 make signoff`` from a clean checkout at ``33d0d4c``, top
+     - ``alkaid_cdr``
+     - GDS, full sign-off with ``--release``
+     - +190.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,766 own cells, 141,295 die
+     - ``release_1_1.rst``

@@ -15,13 +15,11 @@ ring on its own 100 MHz clock.
 
 The design is **not signed off**, because requirement 8 of the customer's
 requirements is not met and cannot be met by this architecture. Every
-other target is met. For release 1.1, `make views` built both levels from a clean
-checkout of `c43e35c`. The top's new figures were then recorded in a run of
-their own and committed (`aa337e1`, which changes no input of the flow), and
-`RELEASE=1 make signoff` in that checkout found every stage up to date and
-gave SIGNOFF PASS with the release bars at both levels, `cdr_lane` (28
-checks) and `alkaid_cdr` (30 checks). Every own check of the project passed
-in the same run (`runs/release_1_1.rst`). The requirement-8
+other target is met. For release 1.1, one `RELEASE=1 make signoff` on a
+clean checkout of `33d0d4c`, with an empty build folder, built both levels
+to GDS and the hand-off views and gave SIGNOFF PASS with the release bars at
+both levels, `cdr_lane` (28 checks) and `alkaid_cdr` (30 checks). Every own
+check of the project passed in the same run (`runs/release_1_1.rst`). The requirement-8
 runs stand in the configurations `cdr_lane_lock` and `alkaid_cdr_lock`,
 which stay open on their listed rows. Every open item is listed below with
 its figure and cause.
@@ -33,9 +31,10 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (`runs/release_1_1.rst`): both
-levels built from a clean checkout, and sign-off and the project's own checks
-run by one `make signoff` on that build at commit `aa337e1`. Timing is
+Figures come from the release 1.1 run (`runs/release_1_1.rst`): one
+`RELEASE=1 make signoff` that built both levels from a clean checkout of
+commit `33d0d4c` and ran sign-off and the project's own checks. The first
+release 1.1 build, at `aa337e1`, gave the same databases and figures. Timing is
 extracted, setup at SS and hold at FF, with 5% derates and the specification's
 uncertainty. The SRAM has a typical view only, so every figure through it is
 an estimate.
