@@ -205,6 +205,9 @@ passed) and ``alkaid_cdr_lock`` SIGNOFF OPEN (22 passed) on their
 listed rows, and all 13 own-check steps passed, flat timing with the same
 slacks, loop slacks and balance.
 
+CI on a fresh clone of ``edc0cd4``, the commit of this section, passed 10
+steps in 1,228 s.
+
 Not done
 ========
 
