@@ -378,18 +378,20 @@ the top, with each SRAM taken as 3 mW. Sign-off measures power at SS
    * - Figure
      - Value
    * - macro power at SS, sustained workload in all eight lanes
-     - 190.1 mW (estimate)
+     - 166.1 mW (estimate)
    * - current per rail
-     - 302 mA, about 3 mA a pad (estimate)
+     - 264 mA, about 2.6 mA a pad (estimate)
    * - tile power at SS, sustained workload
      - 17.15 mW, 0.41 mW of it leakage
    * - static drop in the tile
      - 0.23% (1.48 mV), limit 1%
    * - static drop at the top
-     - 1.91% (12.0 mV) on ``VSS``, 1.90% on ``VDD``, limit 2%
+     - 1.90% (11.9 mV) on ``VSS``, 1.88% (11.8 mV) on ``VDD``, limit 2%
 
-Each tile counts with its own run's power and each SRAM at 3 mW, so the
-macro's power and both rail currents are estimates.
+Each tile counts with its own run's power and each SRAM with the 2.99 mW
+that its Liberty gives at SS on the workload, which is the requirements'
+3 mW. The SRAM's Liberty is a typical-only model, so the macro's power and
+both rail currents are estimates.
 
 Known misses
 ============
@@ -426,5 +428,5 @@ on its delays at every corner. The following are therefore estimates:
 * the timing of every path to and from the SRAMs, at every corner, and the
   arrival at their clock pins in the insertion figures,
 * the macro's power and rail currents, and the static drop at the top, which
-  take each SRAM as 3 mW,
+  take each SRAM at its Liberty's 2.99 mW,
 * DRC and LVS of the top, which see each SRAM as its abstract.

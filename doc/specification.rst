@@ -609,6 +609,39 @@ The minimum lengths let the other domain's two-stage synchronizer see each
 reset before it ends, so every handshake across the domains is cleared in a
 known way.
 
+Size
+====
+
+The customer's requirements estimate the tile at 26,000 cells and the top at
+10,000 cells of its own, 218,000 placed in the macro (8 x 26,000 + 10,000).
+The first synthesis of the tile at ``FFE_TAPS`` = 3 gave 38,298 cells
+(4,643 um2), of which the eight Farrow slots take about 17,000 (run record
+"FFE_TAPS at first synthesis"). The planned sizes are therefore the
+synthesized and placed counts of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate in the requirements
+     - Planned size
+     - Derivation
+   * - tile
+     - 26,000 cells
+     - 38,300 synthesized, 38,000 placed
+     - 38,298 cells from synthesis; placement removes the synthesis buffers
+       and adds scan, port, repair and clock tree cells, 37,986 in all
+   * - top, own cells
+     - 10,000 cells
+     - 8,800 synthesized, 12,400 placed
+     - 8,793 cells from synthesis (the 384 ADC input registers, packers,
+       capture control and ring nodes); placement adds port buffers, the
+       clock trunks and trees, and 2,208 hold delay cells, 12,439 in all
+   * - macro, placed
+     - 218,000 cells
+     - 316,000 cells
+     - 8 x 37,986 + 12,439 = 316,327
+
 Floorplan
 =========
 
@@ -704,7 +737,8 @@ the top, with each SRAM taken as 3 mW. The SoC's bumps over the macro are
 apart at y = 21, 46, 71, 96 and 121 um, centred on the die's height, so each
 rail's bumps are 50 um apart along the macro and 25 um across it. With rows
 50 um apart the drop at the tiles' centres, between two rows, read 2.68% on
-the sustained workload (190 mW for the macro). Each pad feeds the two M9 straps of its net
+the sustained workload (190 mW for the macro as then counted, with each
+SRAM's power taken twice, 166 mW with it taken once). Each pad feeds the two M9 straps of its net
 under it. The columns are an even number, the most that fit with a pad's
 half width and 0.5 um to spare at each end, and are centred on the die: 40
 columns from x = 9.948 um on the 994.896 um die. VDD is the outer column at

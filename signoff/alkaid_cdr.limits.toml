@@ -16,7 +16,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram_256x64 = 3.0
+# each SRAM is taken as 3 mW: its Liberty carries that at SS on the
+# workload, so nothing is added to it
 
 # core clock 1.0625 GHz in func; scan shift at 100 MHz on every clock
 [[timing.clock]]

@@ -16,8 +16,11 @@ synth = "build/alkaid_cdr/1_synth.v"
 odb = "build/alkaid_cdr/final.odb"
 gds = "build/alkaid_cdr/final.gds"
 
+# The tile's power and its levels verdict come from its main run, which
+# the requirement-8 run of the same design would otherwise replace.
 [[macro]]
 name = "cdr_lane"
+report = "build/signoff/cdr_lane/report.json"
 lef = "$tile_views/cdr_lane.lef"
 gds = "$tile_views/cdr_lane.gds"
 lib = { slow = "$tile_views/cdr_lane_slow.lib", typical = "$tile_views/cdr_lane_typical.lib", fast = "$tile_views/cdr_lane_fast.lib" }
