@@ -59,6 +59,16 @@ loop-latency:
 loop-latency-bad:
 	scripts/loop_latency.sh --bad
 
+# sign-off's two mutant survivors: a Yosys proof on farrow_slot and tile
+# simulations compared at every output port in every edge; the -bad target
+# passes only when nearby mutations are seen at the outputs
+.PHONY: mutant-survivors mutant-survivors-bad
+mutant-survivors:
+	scripts/mutant_survivors.sh
+
+mutant-survivors-bad:
+	scripts/mutant_survivors.sh --bad
+
 # scan shift through every chain of the gate netlists (TILE_DB, TOP_DB,
 # SCAN_LEVEL); the -bad target passes only when faulty tiles fail
 .PHONY: scan-shift scan-shift-bad

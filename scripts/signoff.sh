@@ -71,6 +71,8 @@ step physical_figures_bad make physical-figures-bad
 step check_views make check-views
 step check_views_bad make check-views-bad
 step manifest_bad make manifest-bad
+step mutant_survivors make mutant-survivors
+step mutant_survivors_bad make mutant-survivors-bad
 
 wait
 

@@ -86,21 +86,23 @@ an estimate.
   1,000 ppm (`runs/lane_lock_study.rst`).
 - **Mutant survivors.** Sign-off's mutant bars pass with one survivor at
   each level, and neither can be caught at the ports, so no test was added.
-  At the top, mutant 1 inverts bit 2 of the linear term's carry-save sum in
-  lane 6's interpolator (`farrow_slot`). The carry word's three low bits are
+  `make mutant-survivors` repeats both analyses in about two minutes. At the
+  top, mutant 1 inverts bit 2 of the linear term's carry-save sum in lane
+  6's interpolator (`farrow_slot`). The carry word's three low bits are
   always 0 there, so the flip never carries into bit 11 and up, the only
-  bits that the rounding keeps. An exhaustive model of the compressor tree
-  over all 2,097,152 inputs and a bounded Yosys proof of `farrow_slot`
-  against a copy with that bit inverted (8 cycles from a zero state) found
-  no change of the interpolated sample, where sign-off's own proof stopped
-  at its time limit. In the tile, mutant 92 (`!rst_n` stuck at 0 in the
-  integrator's clock-gate enable, `loop_filter`) clears the frequency
-  register one edge later when a core reset starts with the lane active and
-  no detector word valid. In simulation of every tile run and of 120 further
-  resets in traffic, with and without the mutant, every output was equal in
-  every cycle; the difference ends within 13 edges, inside the reset, and
-  no ring register reads the live integrator. These analyses were run
-  outside the repository and are not repeated by any target.
+  bits that the rounding keeps. A Yosys proof of `farrow_slot` against a
+  copy with that bit inverted holds for 8 and 16 cycles from a zero state
+  and by induction, where sign-off's own proof stopped at its time limit.
+  In the tile, mutant 92 (`!rst_n` stuck at 0 in the integrator's
+  clock-gate enable, `loop_filter`) clears the frequency register one edge
+  later when a core reset starts with the lane active and no detector word
+  valid. In every tile bench run and in a bench of 120 resets in traffic,
+  built with and without the mutant, every output port was equal at every
+  clock edge. The frequency register differed in 16 and 60 resets, each
+  time for one cycle that ended by the reset's second edge.
+  `make mutant-survivors-bad` shows both comparisons failing on nearby
+  mutations (bits 5 and 11 of the same sum, the register held at its
+  limit, `!lane_active` stuck at 0) and on altered traces.
 
 ## Using the repository
 
@@ -110,7 +112,7 @@ an estimate.
 | `make` or `make views` | both levels to GDS and the hand-off views under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with `build/handoff/MANIFEST` (each view's checksum, database and commit) |
 | `make check-views` | reads the hand-off views as a user would: the top's LEF and Liberty linked in a fresh session, and the tile's Liberty timed against flat timing of the tile |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`, `RECORD=1` records the figures in a run without it); hours, outside CI |
-| `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
+| `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views`, `mutant-survivors` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
 | `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | every run of both configurations of a level's bench in Verilator, with its plusargs and the project's own cell and SRAM models; `TEST=capture,ring_ns=2.5` runs one |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make -f flow/Makefile.flow LEVEL-STAGE` | one flow stage and those before it (`synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `final`, `gds`, `views`), each saving a database under `build/LEVEL/`; a stage runs again when the content of an input changes |
