@@ -78,6 +78,16 @@ scan-shift:
 scan-shift-bad:
 	scripts/scan_shift.sh --bad
 
+# power, cell mix and hold delay cells on the sustained workload (LEVEL,
+# TILE_DB, TOP_DB); the -bad target passes only when faulty activity files
+# stop the report
+.PHONY: power-report power-report-bad
+power-report:
+	scripts/power_report.sh $(or $(LEVEL),all)
+
+power-report-bad:
+	tests/cases/power_report_bad/run.sh
+
 $(SIM_DIR)/cdr_lane/Vcdr_lane_tb $(SIM_DIR)/alkaid_cdr/Valkaid_cdr_tb: | $(SIM_DIR)
 $(SIM_DIR):
 	mkdir -p $@

@@ -114,6 +114,7 @@ an estimate.
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on both levels' main and requirement-8 configurations and the project's own checks (`scripts/signoff.sh`; `RELEASE=1` adds `--release`, `RECORD=1` records the figures in a run without it); hours, outside CI |
 | `make four-state`, `loop-latency`, `scan-shift`, `flat-timing`, `physical-figures`, `check-views`, `mutant-survivors` | the project's own checks; each has a `-bad` target that passes only when the check fails on its faulty input in `tests/cases/`, and `make manifest-bad` shows the manifest failing on a missing or empty view |
 | `make sim-cdr_lane [TEST=...]`, `make sim-alkaid_cdr` | every run of both configurations of a level's bench in Verilator, with its plusargs and the project's own cell and SRAM models; `TEST=capture,ring_ns=2.5` runs one |
+| `make power-report [LEVEL=...]` | power at SS and TT by class and by unit, cell mix by drive strength and Vt, and the top's hold delay cells by path class, from each level's routed database (or `TILE_DB`, `TOP_DB`) and the project's own activity of the sustained workload, under `build/power_report/`; `make power-report-bad` shows it stopping on a missing, short or unparsable activity file |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make -f flow/Makefile.flow LEVEL-STAGE` | one flow stage and those before it (`synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `final`, `gds`, `views`), each saving a database under `build/LEVEL/`; a stage runs again when the content of an input changes |
 
