@@ -220,9 +220,10 @@ set m8_strap_pitch 10.0
 # bumps
 # The SoC's bumps are 16 um pads in columns 25 um apart along the macro, VDD
 # and VSS taking turns, in rows 25 um apart centred on its height, so each
-# rail's bumps are 50 um apart along the macro and 25 um across it. On the
-# sustained workload the macro draws about 190 mW (each tile 17 mW, each
-# SRAM taken as 3 mW), 1.2 W/mm2 over the 0.161 mm2 die. With rows 50 um
+# rail's bumps are 50 um apart along the macro and 25 um across it. The
+# pitch was set when the macro was taken at 190 mW on the sustained workload
+# (each tile 17 mW, each SRAM's 3 mW counted twice), 1.2 W/mm2 over the
+# 0.161 mm2 die. With each SRAM counted once it is 166 mW. With rows 50 um
 # apart the drop at the tiles' centres, between two rows, read 2.68% on VDD
 # and 2.07% on VSS against the top's 2%. The columns are an even number,
 # centred on the die with a pad's half width and 0.5 um to spare at each
@@ -289,11 +290,24 @@ set clock_leaf_buffer BUFx12_ASAP7_75t_L
 # 60 to 63 ps at TT at global route.
 set clock_buffer_distance 30
 set clock_net_span 30
-# The tile's views carry one clock-to-output table a pin, the late one, so
-# the earliest output of a tile comes 10 to 14 ps sooner in flat timing
-# than the top sees, and hold repair at the top keeps 15 ps in hand.
-set hold_margin 15
-set eco_hold_margin 15
+# The tile's views are nominal and carry one clock-to-output table a pin,
+# the late one. Flat timing finds the hold constraints at the tile's inputs
+# up to 14.8 ps stricter and its earliest outputs 10 to 14 ps (about 4.5%)
+# sooner than the views say. Hold repair keeps that in hand on those paths
+# alone: the tiles' clock pins take 15 ps more hold uncertainty, and the
+# tiles' own arcs 5% more early derate, which reaches only the paths that
+# the tiles' outputs launch. Every other path keeps the usual 5 ps.
+set hold_margin 5
+set eco_hold_margin 5
+set view_hold_margin 15
+set view_early_derate 0.90
+
+proc apply_view_hold_margin {} {
+  global view_hold_margin view_early_derate
+  set_clock_uncertainty -hold [expr {8 + $view_hold_margin}] [get_pins {lanes*.tile/clk lanes*.tile/ring_clk}]
+  set_timing_derate -early -cell_delay $view_early_derate [get_cells lanes*.tile]
+  puts "view hold margin: $view_hold_margin ps at the tiles' clock pins, early derate $view_early_derate on the tiles' arcs"
+}
 
 # The first tree left 1,544 hold misses, worst -123 ps, at ring-node frame
 # registers and scan inputs, where ring_clk arrives up to 250 ps apart along
@@ -306,6 +320,7 @@ set hold_buffer_percent 100
 # and the late derate puts the registers 5% later. Chains of BUFx2 took six
 # a bit at the fast corner, so hold repair may use the kit's delay cells.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set adc_port_buffer_cell HB4xp67_ASAP7_75t_L
 
 # placement
 set place_density 0.6

@@ -13,7 +13,9 @@
 # die 113.1 um wide and 78.3 um high. On whole steps of the top's
 # 0.432 x 2.16 um placement grid, with a 1.08 um pin margin on every side,
 # the die is 113.184 x 77.76 um and the core 111.024 x 75.6 um (8,393 um2,
-# so 58.3% at the first routed tile's area).
+# so 58.3% at the first routed tile's area). The outline is held for the
+# SoC since RTL freeze. The smaller cells allowed later take the routed
+# tile to about 48% of it.
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set core_margin 1.08
@@ -189,5 +191,10 @@ foreach flavour {L SL} {
 
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_L
+
+# Slew is repaired 10% inside the Liberty limit, because extraction found
+# the scan enable's leaves up to 9 ps over the 320 ps limit at SS where the
+# global-route estimate had them inside it.
+set slew_margin 10
 set place_density 0.66
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set dont_use_cells {DFFHQx4* SDF* ICG*}

@@ -186,3 +186,126 @@ tested that reason and the alternatives.
        at 57.2%, the specification's density
      - global route without overflow (M2 59.8% used), detailed route
        0 violations in 1,143 s
+
+The platform's reason does not hold for this tile: with the small cells it
+routes clean both in its outline (A) and in a core shrunk to the
+specification's density (D), on M2 to M5, where the release 1.1 tile took
+1,177 s of detailed routing and these took 1,022 and 1,143 s. Downsizing by
+slack with the resizer (B, C) loses setup faster than it saves power, since
+the estimates before routing leave no slack to take. The cell choice at
+synthesis is the lever: the XNOR2xp5, XOR2xp5 and MAJIxp5 of the
+compressor trees and the xp33 NAND and NOR gates carry less input
+capacitance and internal energy than the x1 and x2 cells that replaced
+them. Run A's combinational power fell from 11.08 to 7.21 mW, the
+registers' from 4.70 to 4.58 mW.
+
+Run A missed hold by 2.9 ps at one ring-domain scan input, which the tile
+flow had no stage to mend after routing. The tile now has the top's hold
+ECO stage (repair on the extracted database with 5 ps of margin, only new
+buffers placed and routed), which added one HB4xp67 there. Its first build
+then failed sign-off's ``electrical`` check: the scan enable's leaves read
+up to 329.1 ps of slew at SS against the 320 ps limit (26 pins, a BUFx8
+driving 67 scan inputs), where the global-route estimate had them inside
+it. Slew is now repaired 10% inside the limit at placement, clock tree and
+global route in the tile.
+
+The tile with both changes, ``signoff run signoff/cdr_lane.toml`` on a
+build from the sources (4 threads, 8 in detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Small cells, hold ECO, slew margin
+   * - power at SS, sustained workload
+     - 17.15 mW
+     - 13.14 mW (-23.4%); 15.92 mW at TT by ``make power-report``
+   * - setup at SS, hold at FF
+     - +10.0 ps, +7.8 ps
+     - +3.6 ps, +6.0 ps
+   * - cells synthesized, placed
+     - 38,298, 37,986
+     - 35,984, 36,332
+   * - cell area
+     - 4,825.6 um2
+     - 4,012.7 um2
+   * - routed utilization
+     - 57.9%
+     - 48.2%, in the held outline
+   * - SLVT after Vt recovery
+     - 1.2%
+     - 1.2% (12,300 of 12,721 returned to LVT)
+   * - clock slew at TT, IR drop
+     - 35.5 ps, 0.23%
+     - 31.8 ps, 0.20%
+   * - wire length, DRC
+     - 151 mm, 0
+     - 138 mm, 0
+
+Every check passed except ``record``, whose figures moved (power, cell
+area, synthesized cells, wire length) and are recorded again in the release
+run. The project's own utilization check (``make physical-figures``) holds
+the tile between 56% and 60% and now fails at 48.2%: the outline is held
+for the SoC, and a tile shrunk back to 58% would change it. The miss is
+listed in the pending list.
+
+Top hold delay cells
+====================
+
+Three changes went into a first top build on the new tile's views, each at
+a cause in the table of hold classes above:
+
+* Hold repair kept 5 ps of margin in place of 15 ps, and the 15 ps went
+  only where the tile's views are optimistic: as hold uncertainty at the
+  tiles' clock pins, and at the clock pins of the 798 registers that a
+  tile's output reaches.
+* Each SRAM's clock leaf takes its input from the net that starts its
+  lane's register root, ahead of the buffers that delay the root to the
+  tile's latency, so the SRAM clocks before the registers that drive it.
+* The 384 ADC inputs' port buffers are HB4xp67 delay cells in place of
+  BUFx2, which gives each input part of its hold delay without a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - First build
+   * - hold repair at the clock tree
+     - 1,330 endpoints, 1,920 cells
+     - 1,041 endpoints, 1,042 cells
+   * - at global route
+     - 81 cells
+     - 27 cells
+   * - hold ECO on the routed database
+     - 214 endpoints, 207 cells
+     - 115 endpoints, 95 cells
+   * - delay cells added by hold repair
+     - 2,208
+     - 1,164, and 384 port buffers that are delay cells
+
+By class (``make power-report`` on the routed top): ADC inputs 371 cells
+beside the 384 port buffers, scan links 708, tile to capture and packer 43,
+ring 27, other 15, and SRAM pins none, where release 1.1 had 427 cells on
+the SRAMs' inputs and the ADC registers' paths to them. Setup after
+detailed routing stayed where it was (+114.0 ps in the ECO's session before
+repair, +109.1 ps in release 1.1's).
+
+Timing of the routed build, one corner a session as sign-off times it,
+found hold at FF short by 5.5 ps at four PCS outputs of lane 2 and by
+1.0 ps at one ADC input. The ECO had seen neither, for a reason that
+release 1.1's 15 ps had hidden: the SDC measures the mean clock arrival,
+from which every port budget counts, when it is read, and every repair
+session read it before the wires were estimated or extracted. Read after
+the parasitics, the PCS outputs' required time at FF moves by 38 ps. The
+top's clock-tree, global-route and ECO sessions now read the SDC again once
+the wires are known.
+
+Of the first build's 1,164 hold repair cells, 658 end at
+the registers that the second margin reached, 624 of them at their scan
+inputs: a capture register fed by a tile also captures the scan chain, and
+the pin's uncertainty served both. The margin for tile
+outputs is therefore an early derate on the tiles' own arcs, 5% more than
+the SDC's, which matches the views' 4.5% and reaches only paths that a
+tile launches.

@@ -47,7 +47,7 @@ report_clock_skew
 # repair at both corners
 # Setup is judged at the slow corner and hold at the fast one. The hold
 # margin covers the difference between placement estimates and extraction.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
+if {[llength [info procs apply_view_hold_margin]]} {
+  apply_view_hold_margin
+}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -29,6 +32,15 @@ exec env SPEF_OUTPUT=$spef openroad -no_init -exit $project_dir/flow/scripts/ext
 foreach role {slow fast} {
   read_spef -corner $role $spef
 }
+
+# The port budgets count from the mean clock arrival, which the SDC measures
+# when it is read. Read before the parasitics, it moved the PCS outputs'
+# required hold time at FF by 38 ps, so it is read again with them.
+read_sdc $project_dir/constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+if {[llength [info procs apply_view_hold_margin]]} {
+  apply_view_hold_margin
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -36,6 +48,9 @@ report_worst_slack -min
 # level may ask for more.
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
+}
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
 }
 set before {}
 foreach inst [$block getInsts] {

@@ -13,6 +13,9 @@ if {[regexp {not found|no valid objects} $sdc_messages]} {
   error "the SDC names objects that the design does not have"
 }
 unset_case_analysis [get_ports scan_en]
+if {[llength [info procs apply_view_hold_margin]]} {
+  apply_view_hold_margin
+}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -36,10 +39,17 @@ global_route -congestion_iterations 50 -verbose \
 # Wires are known now, so slew and both timing sides are repaired once more
 # and the changed nets are routed again.
 estimate_parasitics -global_routing
+# The top's port budgets count from the mean clock arrival, which its SDC
+# measures when it is read, so it is read again with the wires estimated.
+if {[llength [info procs apply_view_hold_margin]]} {
+  read_sdc $project_dir/constraints/${design}_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  apply_view_hold_margin
+}
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 
 # Where a level frees delay cells for hold repair, only hold repair gets them.

@@ -32,6 +32,9 @@ foreach library_corner [expr {[info exists corners] ? $corners : [list $corner]}
 }
 
 read_db $::env(STAGE_INPUT)
+
+# A level may repair slew with a margin inside the Liberty limit.
+set slew_margin 0
 source $project_dir/flow/$design.tcl
 
 # wire parasitics before extraction

@@ -38,7 +38,7 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # The chains were stitched in the global placement session, whose timer
 # can't follow those edits, so repair starts from a fresh read.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring

@@ -13,6 +13,9 @@ proc read_constraints {} {
     error "the SDC names objects that the design does not have"
   }
   unset_case_analysis [get_ports scan_en]
+  if {[llength [info procs apply_view_hold_margin]] && [info exists ::clock_tree_built]} {
+    apply_view_hold_margin
+  }
 }
 
 read_constraints
@@ -172,60 +175,34 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers upsized: $upsized"
 
-# SRAM clocks onto the register tree
-# Each SRAM gets a leaf buffer of its own beside its clock pin, in parallel
-# with the leaf buffer of the nearest register of its lane whose clock comes
-# from the lane's root through buffers alone, not through a gate. On that
-# register's leaf the SRAM's 25 fF pin slowed the leaf and its ADC
-# registers, one of which missed the port skew bar in the first layout.
-proc from_tap {net} {
-  while {![string match clock_trunk_lane_*_net [$net getName]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
+# SRAM clocks at the lane's trunk end
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that starts the lane's register root, ahead of the buffers that later
+# delay the root to the tile's latency. The SRAM then clocks about 130 ps
+# before the registers that feed it, which covers its 50 ps hold time on
+# every input. On the leaf of the nearest register, as in release 1.1, each
+# of its 144 address, enable and data inputs needed a delay cell, and its
+# 25 fF pin slowed that leaf's ADC registers. The inputs keep over 300 ps of
+# setup slack at SS, and the read data still comes 218 ps after the clock.
 foreach iterm $sram_clocks {
   set inst [$iterm getInst]
   set lane [lane_of $inst]
+  set root [$block findInst clock_trunk_lane_$lane]
+  if {$root eq "NULL"} {
+    error "no register root clock_trunk_lane_$lane for [$inst getName]"
+  }
   set pin_box [$iterm getBBox]
   set sram_x_dbu [$pin_box xMin]
   set sram_y_dbu [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net "NULL"
-  set best_distance 1e12
-  foreach other [$block getInsts] {
-    set master [[$other getMaster] getName]
-    if {[lane_of $other] != $lane || !([string match *DFF* $master] || [string match SDF* $master])} {
-      continue
-    }
-    set net [[$other findITerm CLK] getNet]
-    if {$net eq "NULL" || ![from_tap $net]} {
-      continue
-    }
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $sram_x_dbu) + abs($other_y - $sram_y_dbu)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $net
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "no register clock net found for [$inst getName]"
-  }
-  set leaf [[$best_net getFirstOutput] getInst]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clock_sram_$lane]
   $buffer setLocation [expr {$sram_x_dbu - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 2.0]}] $sram_y_dbu
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_${lane}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect [[$root findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "[$inst getName]: clock beside [$leaf getName], whose registers are [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  puts "[$inst getName]: clock from the input of [$root getName]"
 }
 
 set_propagated_clock [all_clocks]
@@ -463,8 +440,10 @@ balance_lanes clk clock_trunk
 balance_lanes ring_clk ring_trunk
 detailed_placement
 
-read_constraints
+# The port budgets count from the mean clock arrival, which the SDC measures
+# when it is read, so it is read again once the wires are estimated.
 estimate_parasitics -placement
+read_constraints
 report_clock_latency -clock clk
 report_clock_latency -clock ring_clk
 report_clock_skew

@@ -9,6 +9,26 @@ set_dont_use $dont_use_cells
 # the tree.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
+# The ADC inputs' budget starts at the mean clock arrival, while each ADC
+# register's own clock comes later than the mean and carries the late
+# derate, so every ADC input needs 45 to 95 ps of hold delay at the fast
+# corner. Their port buffers are therefore delay cells, which give about
+# 30 ps of it without another cell, and hold repair adds what remains.
+set adc_buffer_master [[ord::get_db] findMaster $adc_port_buffer_cell]
+set adc_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match adc_data* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster $adc_buffer_master
+      incr adc_buffers
+    }
+  }
+}
+puts "ADC port buffers as $adc_port_buffer_cell: $adc_buffers"
+
 # test_mode
 # The case analysis that holds test_mode at 0 also keeps buffer_ports and
 # repair off its net, which spans the die to every tile, so it is buffered
