@@ -203,6 +203,11 @@ The SoC must therefore supply:
   since the macro's outputs may change right after the edge,
 * ring ports timed the same way against ``ring_clk``, with 5 ns outside.
 
+Each ``adc_data`` input enters through a delay cell (``HB4xp67``, 0.71 fF
+at SS) as its port buffer, where the other inputs have a ``BUFx2``
+(0.52 fF). The cell covers most of the hold delay that the input's budget,
+counted from the mean arrival, asks inside the macro.
+
 The macro was timed with ``BUFx4_ASAP7_75t_R`` driving each clock pin,
 ``BUFx2_ASAP7_75t_R`` driving every other input and 4 fF on every output, at
 SS, TT and FF with 5% derates, 28 ps of setup and 8 ps of hold uncertainty.

@@ -13,8 +13,11 @@ input registers, eight 256 x 64 capture SRAMs, the packers that send 16-bit
 words to the PCS, and a configuration ring on its own 100 MHz clock.
 
 Each release below names the commit that it is built from. ``RELEASE=1 make
-signoff`` on a clean checkout of that commit rebuilds it. The design is not
-signed off in any release, because the customer's requirement 8 is not met.
+signoff`` on a clean checkout of that commit rebuilds it. The top's locked
+limits changed after release 1.1 (each SRAM's power counted once), so
+sign-off of an earlier release's checkout fails its lock check on that
+file, while the flow builds the same views. The design is not signed off in
+any release, because the customer's requirement 8 is not met.
 
 Release 1.2
 ===========
@@ -24,6 +27,20 @@ recovers power and area that closure spent in release 1.1, with the
 function, the clocks, the outlines and every release 1.1 bar unchanged.
 The changes so far:
 
+* The tile may use the cells below x1 drive and the x1p5 sizes, which the
+  platform bars to ease congestion. The tile routes clean with them, and a
+  build from the sources passed sign-off's checks at 13.14 mW against
+  17.15 mW (setup +3.6 ps, hold +6.0 ps), with 4,012.7 um2 of cells
+  against 4,825.6 um2. The outline is held, so the tile's utilization falls
+  to 48.2%, below the specification's 58%, which stands as an open item.
+* The tile has a hold ECO stage after detailed routing, and repairs slew
+  10% inside the Liberty limit.
+* At the top, hold repair keeps 15 ps of margin only on the paths where the
+  tile's views are optimistic, each SRAM is clocked ahead of the registers
+  that drive it, the ADC inputs' port buffers are delay cells, and the
+  repair sessions measure the port budgets' mean clock arrival with the
+  wires known. A first build with most of these cut the top's hold repair
+  cells from 2,208 to 1,164.
 * The top's sign-off configurations name the tile's main run as the
   ``cdr_lane`` macro's report, so the top counts each tile at that run's
   power whatever other run of the tile lies in the build.
@@ -33,6 +50,8 @@ The changes so far:
 * ``make power-report`` breaks the power of each level down by class and by
   unit, with the cell mix and the top's hold delay cells by path class.
 * ``make mutant-survivors`` repeats the analyses of both mutant survivors.
+* The specification's planned sizes are corrected to the synthesized and
+  placed counts (section Size).
 
 Release 1.1
 ===========

@@ -642,6 +642,11 @@ synthesized and placed counts of release 1.1.
      - 316,000 cells
      - 8 x 37,986 + 12,439 = 316,327
 
+From release 1.2 the tile may use the cells below x1 drive and the x1p5
+sizes, which the platform's list bars. Its synthesis then gives 35,984
+cells (3,746 um2), and the routed tile holds 36,332 cells and 4,012.7 um2,
+48.2% of the core that the outline fixed at RTL freeze.
+
 Floorplan
 =========
 
@@ -804,8 +809,10 @@ BUFx12, with clusters of up to 12 sinks within 20 um and a buffer every
 30 um above the leaves. A net of these trees whose loads span more than
 30 um is then split in two, the far half taking a copy of its buffer, and
 every leaf that drives more than four registers is a BUFx12. Each SRAM has
-a leaf buffer of its own beside its clock pin, in parallel with the leaf of
-the nearest register. The top's registers outside the lanes (reset
+a leaf buffer of its own beside its clock pin, fed from the net that starts
+its lane's register root, ahead of the buffers that balance the root to the
+tile, so that the SRAM clocks before the registers that drive it and its
+50 ps hold time needs no delay cells. The top's registers outside the lanes (reset
 synchronizers, ring ports) join the lane nearest to them.
 
 Each root's registers are balanced to the tile's registers: the tile's
@@ -893,6 +900,11 @@ The RTL is frozen. The first pass of both levels to GDS and sign-off called
 for no RTL change: its misses lie in the top's clock trees and hold repair,
 and in requirement 8, which the sampling scheme sets. Later RTL changes need
 a reason from a report, a review finding or a failing test.
+
+The power and area recovery of release 1.2 found no register group to gate:
+the datapath registers change on 20 to 48% of cycles of the sustained
+workload, and the configuration and loop registers are gated already. It
+called for no RTL change.
 
 The outline derived at freeze from the routed tile is the one in section
 Floorplan: a tile of 113.184 x 77.76 um at 58.3% routed utilization, and a
