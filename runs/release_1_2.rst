@@ -309,3 +309,98 @@ the pin's uncertainty served both. The margin for tile
 outputs is therefore an early derate on the tiles' own arcs, 5% more than
 the SDC's, which matches the views' 4.5% and reaches only paths that a
 tile launches.
+
+A second top build started from the first build's clock trunk database,
+with the flow as committed (the tile margin as early derate, the SDC read
+again once the wires are known), on the same tile views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - First build
+     - Second build
+   * - hold repair at the clock tree
+     - 1,920
+     - 1,042
+     - 506
+   * - at global route
+     - 81
+     - 27
+     - 42
+   * - hold ECO
+     - 207
+     - 95
+     - 60
+   * - delay cells added by hold repair
+     - 2,208
+     - 1,164
+     - 608
+   * - top standard cells, routed
+     - 12,439
+     - 11,411
+     - 10,838
+
+About 369 of the 608 sit on the ADC inputs, between the port and its delay
+cell port buffer, and about 100 on scan links. The target of 500 is missed
+by the ADC class. Its cause is the one that the class table gives: the
+ADC registers are balanced to the tile's internal latency, while the input
+budget counts from the mean over all of the top's registers, which the
+earlier gated capture registers pull down; the late derate on the ADC
+registers' clock adds about 30 ps at FF. The next step is to clock the ADC
+registers from a root of their own at the mean arrival, which their paths
+into the tile (62 ps of hold slack at FF in release 1.1) and into the SRAM
+(now clocked earlier) allow.
+
+Sign-off of the second build, every check but ``drc`` (not run, for time)
+and ``record``::
+
+    signoff run signoff/alkaid_cdr.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cdr_lane: build/signoff/cdr_lane/report.json says FAIL
+    figures: ... power_mw=133.79 ... setup_slack_ns=0.19986 hold_slack_ns=3e-06 ...
+    SIGNOFF FAIL alkaid_cdr (not signed off): 27 passed; failed: levels; not applicable: frozen, antenna, rebuilt; not run: drc, faults, record
+
+``levels`` failed because the tile under this top is the build before the
+slew margin, whose own run failed ``electrical``; the tile with the margin
+passed it (above) and has the same views' interface. Every other check
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Second build
+   * - macro power at SS, sustained workload
+     - 166.1 mW
+     - 133.8 mW (-19.5%; tiles 8 x 13.14, SRAMs 23.9, top cells 4.8 mW)
+   * - setup at SS
+     - +190.7 ps
+     - +199.9 ps
+   * - hold at FF
+     - +7.6 ps
+     - +0.0 ps at ``ring_in_data[2]`` into lane 0's node, +3.5 ps at the
+       ADC inputs
+   * - port skew, clock slew at TT
+     - 20.8 ps, 47.6 ps
+     - 29.3 ps, 42.9 ps
+   * - static drop at the top
+     - 1.90% (VSS)
+     - 1.45%
+   * - flat timing (``make flat-timing``)
+     - setup +10.0 ps; hold +28.9 ps SS, +7.4 ps FF; insertion 552.4 and
+       423.6 ps; balance 8.8 ps
+     - setup +4.8 ps; hold +1.4 ps SS and +0.6 ps FF (``ring_clk``); loops
+       single-cycle; insertion 570.0 and 431.2 ps; balance 8.5 ps
+   * - SLVT share (``make physical-figures``)
+     - tile 1.2%, top 0.7%, macro 1.1%
+     - tile 1.2%, top 0.7%, macro 1.1%
+   * - macro standard cells, placed
+     - 316,327
+     - 301,494
+
+The hold ECO keeps 5 ps, and sign-off found the ring input at 0.0 ps, so
+the step from the ECO's session to sign-off still takes about 5 ps on the
+ring ports. The release build will judge whether the ECO needs more there.

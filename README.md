@@ -32,10 +32,13 @@ review finding or a failing test.
 **Release 1.2 in preparation.** The tile now uses the cells below x1 drive,
 which the platform bars, and a build from the sources passed sign-off's
 checks at 13.14 mW against release 1.1's 17.15 mW. The top's hold repair
-keeps its 15 ps margin only where the tile's views are optimistic and its
-SRAMs are clocked ahead of their drivers, which took a first top build from
-2,208 hold delay cells to 1,164. Neither level has been built as a release
-yet, so the table below is release 1.1's (`runs/release_1_2.rst`).
+keeps its 15 ps margin only where the tile's views are optimistic, its
+SRAMs are clocked ahead of their drivers and its port budgets are measured
+with the wires known. A trial top on the new tile came to 133.8 mW against
+166.1 mW and 608 hold delay cells against 2,208 (target 500), with every
+check that was run passing but `levels`, whose tile run predates the
+tile's slew fix, and with `drc` not run. Neither level has been built as a
+release yet, so the table below is release 1.1's (`runs/release_1_2.rst`).
 
 ## Targets and results
 
