@@ -253,3 +253,83 @@ without taps, fill and decap.
      - 0
      - 1,766 own cells, 141,295 die
      - ``release_1_1.rst``
+   * - tile A: cells below x1 in synthesis and every stage
+     - ``cdr_lane``
+     - final, sign-off ``power,ir,slack``
+     - +4.7
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 3,940 placed
+     - ``release_1_2.rst``
+   * - tile B: A with power recovery at the tree and global route
+     - ``cdr_lane``
+     - global route (stopped)
+     - -56.7
+     - -12,462
+     - +8.9
+     - 0
+     -
+     -
+     - ``release_1_2.rst``
+   * - tile C: release 1.1 synthesis, resizer power recovery
+     - ``cdr_lane``
+     - final, sign-off ``power,slack``
+     - -9.2
+     -
+     - +4.6
+     - 0
+     - 0
+     -
+     - ``release_1_2.rst``
+   * - tile D: A in a core shrunk to 57.2%
+     - ``cdr_lane``
+     - detailed route
+     - -38.8 (extracted, before the hold ECO)
+     -
+     - +7.1
+     - 0
+     - 0
+     - 3,936 placed
+     - ``release_1_2.rst``
+   * - tile with small cells and hold ECO
+     - ``cdr_lane``
+     - GDS, full sign-off
+     - +4.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,013
+     - ``release_1_2.rst``
+   * - tile with small cells, hold ECO and slew margin
+     - ``cdr_lane``
+     - GDS, full sign-off
+     - +3.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,013
+     - ``release_1_2.rst``
+   * - top, first build on the new tile (hold margins, SRAM clocks, ADC delay buffers)
+     - ``alkaid_cdr``
+     - GDS
+     - +114.0 (ECO session)
+     -
+     - -16.9 before the ECO
+     - 0
+     - 0
+     - 11,411 own cells
+     - ``release_1_2.rst``
+   * - top, second build (tile margin as derate, SDC read with the wires)
+     - ``alkaid_cdr``
+     - GDS, sign-off without ``drc``
+     - +199.9
+     - 0
+     - +0.0
+     - 0
+     - not run
+     - 10,838 own cells, 141,295 die
+     - ``release_1_2.rst``
