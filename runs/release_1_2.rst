@@ -342,9 +342,10 @@ again once the wires are known), on the same tile views:
      - 11,411
      - 10,838
 
-About 369 of the 608 sit on the ADC inputs, between the port and its delay
-cell port buffer, and about 100 on scan links. The target of 500 is missed
-by the ADC class. Its cause is the one that the class table gives: the
+By class (``make power-report``): 399 of the 608 sit on the ADC inputs,
+beside the 384 port buffers that are delay cells, 126 on scan links, 43
+between the tiles and the capture and packer registers, 25 on the ring and
+15 elsewhere. The target of 500 is missed by the ADC class. Its cause is the one that the class table gives: the
 ADC registers are balanced to the tile's internal latency, while the input
 budget counts from the mean over all of the top's registers, which the
 earlier gated capture registers pull down; the late derate on the ADC
@@ -375,7 +376,9 @@ passed.
      - Second build
    * - macro power at SS, sustained workload
      - 166.1 mW
-     - 133.8 mW (-19.5%; tiles 8 x 13.14, SRAMs 23.9, top cells 4.8 mW)
+     - 133.8 mW (-19.5%; tiles 8 x 13.14, SRAMs 23.9, top cells 4.8 mW);
+       ``make power-report``: 134.2 mW at SS, 156.9 mW at TT (release 1.1
+       build: 166.7 and 194.8 mW)
    * - setup at SS
      - +190.7 ps
      - +199.9 ps
