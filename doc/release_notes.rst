@@ -29,8 +29,9 @@ The changes so far:
 
 * The tile may use the cells below x1 drive and the x1p5 sizes, which the
   platform bars to ease congestion. The tile routes clean with them, and a
-  build from the sources passed sign-off's checks at 13.14 mW against
-  17.15 mW (setup +3.6 ps, hold +6.0 ps), with 4,012.7 um2 of cells
+  build from the sources passed every sign-off check but ``record``, whose
+  figures moved, at 13.14 mW against 17.15 mW (setup +3.6 ps, hold
+  +6.0 ps), with 4,012.7 um2 of cells
   against 4,825.6 um2. The outline is held, so the tile's utilization falls
   to 48.2%, below the specification's 58%, which stands as an open item.
 * The tile has a hold ECO stage after detailed routing, and repairs slew
@@ -39,8 +40,9 @@ The changes so far:
   tile's views are optimistic, each SRAM is clocked ahead of the registers
   that drive it, the ADC inputs' port buffers are delay cells, and the
   repair sessions measure the port budgets' mean clock arrival with the
-  wires known. A first build with most of these cut the top's hold repair
-  cells from 2,208 to 1,164.
+  wires known. A trial build with them cut the top's hold repair cells
+  from 2,208 to 608, against a target of 500, and the macro's power from
+  166.1 to 133.8 mW at SS.
 * The top's sign-off configurations name the tile's main run as the
   ``cdr_lane`` macro's report, so the top counts each tile at that run's
   power whatever other run of the tile lies in the build.

@@ -30,8 +30,9 @@ called for an RTL change. Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
 **Release 1.2 in preparation.** The tile now uses the cells below x1 drive,
-which the platform bars, and a build from the sources passed sign-off's
-checks at 13.14 mW against release 1.1's 17.15 mW. The top's hold repair
+which the platform bars, and a build from the sources passed every
+sign-off check but `record`, whose figures moved, at 13.14 mW against
+release 1.1's 17.15 mW. The top's hold repair
 keeps its 15 ps margin only where the tile's views are optimistic, its
 SRAMs are clocked ahead of their drivers and its port budgets are measured
 with the wires known. A trial top on the new tile came to 133.8 mW against
