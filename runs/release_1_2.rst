@@ -407,3 +407,31 @@ passed.
 The hold ECO keeps 5 ps, and sign-off found the ring input at 0.0 ps, so
 the step from the ECO's session to sign-off still takes about 5 ps on the
 ring ports. The release build will judge whether the ECO needs more there.
+
+Not done
+========
+
+* Release 1.2 has not been built as a release: no ``RECORD=1`` run, no
+  ``RELEASE=1 make signoff`` from a clean checkout, and ``runs/signoff.csv``
+  still holds release 1.1's figures, so ``record`` fails on every new
+  build.
+* The trial top ran without ``drc``, on the tile build before the slew
+  margin, so its ``levels`` check failed.
+* The hold target of 500 cells is missed at 608 after two attempts. The
+  third, the ADC registers on a root of their own at the mean arrival, is
+  not built.
+* Margins fell where closure had spent them: the top's hold at FF is
+  +0.0 ps at a ring input in sign-off and +0.6 ps in flat timing (release
+  1.1: +7.6 and +7.4 ps), and the tile's setup is +3.6 ps (+10.0 ps), below
+  the Vt recovery's 10 ps floor, which therefore returned no slack.
+* ``make power-report``'s hold study stopped in the resizer's
+  ``remove_buffers`` on the top's global-route database, so the top's hold
+  classes were read only from routed databases. On the tile, the report
+  also ran on release 1.1's placed and global-route databases (17.00 and
+  19.08 mW, with estimated wires).
+* The design review table has no rows for the changes of this release
+  (the tile's cells below x1, the SRAMs' clocking, the delay-cell port
+  buffers).
+* ``make mutant-survivors`` does not repeat the exhaustive model of the
+  compressor tree and the 20 million random cycles of release 1.1's
+  analysis; its induction proof covers every input of ``farrow_slot``.
