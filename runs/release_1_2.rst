@@ -422,8 +422,9 @@ Not done
   not built.
 * Margins fell where closure had spent them: the top's hold at FF is
   +0.0 ps at a ring input in sign-off and +0.6 ps in flat timing (release
-  1.1: +7.6 and +7.4 ps), and the tile's setup is +3.6 ps (+10.0 ps), below
-  the Vt recovery's 10 ps floor, which therefore returned no slack.
+  1.1: +7.6 and +7.4 ps), and the tile's setup is +3.6 ps (+10.0 ps). It
+  was +3.4 ps before Vt recovery, below that stage's 10 ps floor, so the
+  stage held the worst slack where it stood.
 * ``make power-report``'s hold study stopped in the resizer's
   ``remove_buffers`` on the top's global-route database, so the top's hold
   classes were read only from routed databases. On the tile, the report
