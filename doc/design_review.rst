@@ -316,3 +316,88 @@ requirements, the plan and the scripts that implement it.
        bumps are 50 um apart along the macro and 25 um across it. The grid
        is unchanged.
      - sign-off ``ir`` on the release 1.1 build: VDD 1.90%, VSS 1.91%, met
+
+Release 1.2 review
+==================
+
+Release 1.2 lets the tile use the cells below x1 drive, clocks the SRAMs
+ahead of their drivers, makes the ADC port buffers delay cells, gives the
+ADC registers a clock root of their own ahead of the tile, spaces the clock
+trunks apart and sets the hold repair margins by path (specification,
+sections Size and Clocks). The changes were reviewed by a reviewer who had
+no part in them, with the requirements and the plan, and the figures of the
+second trial build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - With the small cells the tile's 4,012.7 um2 of cells and 36.5 um2 of
+       taps fill 48.2% of the 8,393 um2 core that the outline fixed at RTL
+       freeze, against the specification's 58%. Reaching 58% needs a core of
+       about 6,981 um2.
+     - serious
+     - None within the held outline, and no cells may be added to reach a
+       size. The miss is listed with its figure.
+     - ``make physical-figures``: fails at 48.2%, listed in the pending list
+   * - 29
+     - The ADC advance, about 20 ps at FF, takes the scan links from ADC
+       registers into capture registers, 18 of which had under 10 ps of
+       hold slack at FF, below zero.
+     - serious
+     - The flow lifts the case analysis on ``scan_en``, so hold repair sees
+       the shift paths and gives those links delay cells. They are counted
+       with the top's hold cells.
+     - sign-off ``slack`` hold in ``shift`` at FF, and the hold cells by
+       class in the release build
+   * - 30
+     - The advance recovers only part of the ADC inputs' hold loss: about
+       20 ps at FF, less the 5 ps by which the mean moves with the ADC
+       registers, against about 30 ps of derate, so the inputs with the
+       least slack keep a delay cell.
+     - minor
+     - None. Repair adds a cell only where the slack falls short, and a
+       larger advance would break the port skew limit.
+     - hold cells by class in the release build
+   * - 31
+     - Flat timing's ADC window (10 ps behind the tile to the advance plus
+       10 ps ahead) passes a layout whose earliest ADC register sits more
+       than 47 ps ahead of the mean.
+     - minor
+     - None in flat timing. Port skew against the mean is sign-off's
+       ``clocks`` check at every corner, and the window keeps to the balance.
+     - sign-off ``clocks`` port skew items
+   * - 32
+     - At three times the usual spacing the trunks keep about a third of
+       their coupling: the extraction rules give M6 between M5 and M7
+       0.036 fF/um at 0.096 um against about 0.11 fF/um at the usual
+       0.032 um, so lanes 4 and 5 stay some ps late at SS, and the
+       asynchronous ``ring_clk`` edge still moves ``clk`` there. The rules
+       give none only from 0.24 um.
+     - minor
+     - None. With five times (0.16 um) and eight times (0.256 um) the usual
+       spacing, global routing stopped with GRT-0229 and GRT-0228 on edge
+       usage, so the trunks keep three times. The remaining lane-to-lane
+       spread is measured.
+     - extracted clock arrival at the tiles' pins and the trunks' coupling
+       in the release build
+   * - 33
+     - The HB4xp67 port buffers are cells that the top's don't-use list
+       bars (``*xp*``), so the resizer can neither size them nor put one
+       back.
+     - minor
+     - None. The placement stage sets them after its repair, and no later
+       repair step removes a port buffer.
+     - count of HB4xp67 port buffers in the routed database
+   * - 34
+     - The specification's Size table still plans release 1.1's macro
+       (316,327 placed cells).
+     - minor
+     - The table gains the release 1.2 counts once the release is built.
+     - release 1.2 record

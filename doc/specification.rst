@@ -799,12 +799,23 @@ the tile centres in about 210 ps. Wider wires would save a few ps a hop, but the
 kit's M6 and M7 width table allows only 0.032 um and then 0.16 um and up, so
 the trunk keeps the default width.
 
+Every trunk net is routed with three times the usual spacing (0.096 um) on
+M5 to M7, at which the extraction rules give M6 between M5 and M7 about a
+third of the coupling at the usual spacing. With five and eight times the
+spacing the global router stopped on its edge usage.
+With the usual spacing the router put the two trunks on neighbouring M6
+tracks, and on the east side 42 fF of coupling to the ``ring_clk`` wire made
+lanes 4 and 5 clock about 20 ps later at SS than the other lanes. The
+coupling also carries the edges of the asynchronous ring clock into the core
+clock.
+
 At each tile centre SLVT BUFx12f buffers share the hop's net. One drives the
 tile's clock pin and nothing else. Another is the root of the lane's own
 registers in the south strip, a third, 2.7 um above the tile row, the root
-of the packers and PCS output registers in the north strip, and a fourth the
+of the packers and PCS output registers in the north strip, a fourth the
 root of the lane's clock gates, so that the registers behind the gates are
-balanced apart from the others. The tree builder makes the trees under the roots from LVT BUFx8 and
+balanced apart from the others, and a fifth the root of the lane's 48 ADC
+input registers. The tree builder makes the trees under the roots from LVT BUFx8 and
 BUFx12, with clusters of up to 12 sinks within 20 um and a buffer every
 30 um above the leaves. A net of these trees whose loads span more than
 30 um is then split in two, the far half taking a copy of its buffer, and
@@ -824,6 +835,18 @@ the difference exceeds one of them, about 35 ps, and one last buffer, chosen
 from a list of sizes and Vt, leaves the smallest difference. ``ring_clk`` is
 balanced the same way, lane by lane.
 
+The ADC input registers are balanced 35 ps at SS ahead of that target. Their
+input budget counts from a register at the mean arrival, and the hold check
+gets no credit for the trunk that the two share, so the 5% derates on about
+300 ps of clock path at FF take about 30 ps from it. Balanced with the
+others, each ADC input needed a hold delay cell besides its HB4xp67 port
+buffer. The ADC registers' paths into the tile had 63 ps of hold slack at
+FF, and the port skew limit holds every port register within 47 ps (5% of
+the period) of the mean, which bounds the advance: a lane's ADC registers
+spread over about 15 ps, and the estimate on which the balance is made
+leaves a few ps more. The other registers of the lane stay balanced to the
+tile, so the mean over all of the top's registers moves about 9 ps earlier.
+
 The allowance corrects the bias of the placement estimate on which the
 balance is made. Once routed and extracted, the top's registers arrive
 earlier against the tile's than the estimate shows, by 11.5 ps for ``clk``
@@ -832,7 +855,36 @@ build. A build balanced with those figures as the allowance still left the
 top's registers early for ``clk`` by 3.0 ps at SS and 7.5 ps at FF, and late
 for ``ring_clk`` by 3.4 and 1.9 ps, so the allowance adds the mean of the
 two corners (5.3 ps for ``clk``, -2.6 ps for ``ring_clk``). Flat timing
-checks the result in every lane at SS and FF against 10 ps.
+checks the result in every lane at SS and FF against 10 ps, and holds each
+lane's ADC registers between 10 ps after the tile's registers and 45 ps
+ahead of them.
+
+Hold is repaired at the top after the tree, at global route and on the
+routed, extracted database, at SS and FF together, with these margins over
+the specification's 8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Margin
+     - Reason
+   * - every path
+     - 5 ps
+     - the step from the repair's parasitics to sign-off's extraction
+   * - into a tile (hold uncertainty at the tiles' clock pins) and from a
+       tile (early derate 0.90 on the tiles' arcs)
+     - 15 ps, about 5%
+     - the tile's views are nominal and carry one clock-to-output table a
+       pin; flat timing finds the tile's hold constraints up to 14.8 ps
+       stricter and its earliest outputs 10 to 14 ps sooner
+   * - into the registers that capture the ring inputs
+     - 5 ps more
+     - sign-off takes the register nearest each corner's own mean as the
+       port budgets' reference, the two-corner repair the one nearest the
+       mean at both; with few ``ring_clk`` registers near the mean, a ring
+       input's hold at FF came out 5 ps below the ECO's in the second trial
+       build of release 1.2, the ADC inputs' 1.5 ps
 
 Inside a tile the tree builder builds one tree for each clock from its port,
 with clusters of up to 20 registers within 30 um, on M4 and M5.

@@ -274,6 +274,14 @@ set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # ring_clk 3.4 and 1.9 ps late, so the allowance is the release's offset
 # plus the mean of the trial's two corners.
 set clock_balance_allowance {clk 16.8 ring_clk 7.1}
+# The ADC input registers are balanced this far ahead of the tile, in ps at
+# SS. Their hold budget counts from a register at the mean arrival, with no
+# credit for the shared trunk, so at FF each input needed a delay cell
+# besides its HB4xp67 port buffer. Their paths into the tile had 63 ps of
+# hold slack at FF to give. The port skew limit keeps them within 47 ps of
+# the mean, less half the 15 ps spread of a lane's ADC leaves and a few ps
+# of estimate.
+set clock_adc_advance 35.0
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_sram_buffer BUFx8_ASAP7_75t_L
 # Clusters of 20 within 40 um and BUFx4 in the trees left 131 clk pins over
@@ -296,17 +304,73 @@ set clock_net_span 30
 # sooner than the views say. Hold repair keeps that in hand on those paths
 # alone: the tiles' clock pins take 15 ps more hold uncertainty, and the
 # tiles' own arcs 5% more early derate, which reaches only the paths that
-# the tiles' outputs launch. Every other path keeps the usual 5 ps.
+# the tiles' outputs launch.
+# Sign-off times each corner in a session of its own, and its port budgets
+# count from the register nearest that corner's mean arrival, where the
+# two-corner repair sessions take the one nearest the mean at both. With
+# few ring_clk registers near the mean, that put a ring input's hold at FF
+# 5 ps below what the hold ECO had left in the second trial build, against
+# 1.5 ps at the ADC inputs, so the registers that capture the ring inputs
+# take 5 ps more hold uncertainty in repair. Every other path keeps the
+# usual 5 ps.
 set hold_margin 5
 set eco_hold_margin 5
 set view_hold_margin 15
 set view_early_derate 0.90
+set port_hold_margin 5
 
-proc apply_view_hold_margin {} {
-  global view_hold_margin view_early_derate
+# The registers that the input ports reach through logic alone, found by
+# following every net from the ports up to register and tile pins.
+proc port_registers {patterns} {
+  set registers {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        lappend registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc apply_hold_margins {} {
+  global view_hold_margin view_early_derate port_hold_margin
+  set port_clock_pins {}
+  foreach register [port_registers {ring_in_*}] {
+    lappend port_clock_pins [get_pins -of_objects [get_cells [$register getName]] -filter "name==CLK"]
+  }
+  set_clock_uncertainty -hold [expr {8 + $port_hold_margin}] $port_clock_pins
   set_clock_uncertainty -hold [expr {8 + $view_hold_margin}] [get_pins {lanes*.tile/clk lanes*.tile/ring_clk}]
   set_timing_derate -early -cell_delay $view_early_derate [get_cells lanes*.tile]
-  puts "view hold margin: $view_hold_margin ps at the tiles' clock pins, early derate $view_early_derate on the tiles' arcs"
+  puts "hold margins: $port_hold_margin ps at [llength $port_clock_pins] ring input registers, $view_hold_margin ps at the tiles' clock pins, early derate $view_early_derate on the tiles' arcs"
 }
 
 # The first tree left 1,544 hold misses, worst -123 ps, at ring-node frame

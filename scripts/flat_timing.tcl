@@ -416,13 +416,16 @@ if {$mode eq "func" && $corner eq "SS"} {
 # In every lane the top's own registers are balanced to the tile's
 # registers. The mean of each register's early and late arrival, over the
 # lane's top registers and over its tile's registers, may differ by at most
-# the balance limit, for each clock.
+# the balance limit, for each clock. The ADC input registers are clocked up
+# to the ADC advance ahead of the tile, and are held to that window with
+# the same limit on either side.
 set balance_limit 10.0
+set adc_clock_advance 35.0
 if {$mode eq "func"} {
   set sums [dict create]
   foreach pin [all_registers -clock_pins] {
     set full [get_full_name $pin]
-    if {![regexp {^lanes\[([0-7])\]\.(tile/)?} $full -> lane tile]} {
+    if {![regexp {^lanes\[([0-7])\]\.(tile/|adc_register/)?} $full -> lane group]} {
       continue
     }
     set late [get_property $pin arrival_max_rise]
@@ -430,11 +433,39 @@ if {$mode eq "func"} {
     if {![finite $late] || ![finite $early]} {
       continue
     }
+    set side [dict get {"" top tile/ tile adc_register/ adc} $group]
     foreach clock [get_property $pin clocks] {
-      set key "[get_name $clock] $lane [expr {$tile ne "" ? "tile" : "top"}]"
-      dict lappend sums $key [expr {($late + $early) / 2.0}]
+      dict lappend sums "[get_name $clock] $lane $side" [expr {($late + $early) / 2.0}]
     }
   }
+
+  proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set differences {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    if {![dict exists $sums "clk $lane adc"] || ![dict exists $sums "clk $lane tile"]} {
+      continue
+    }
+    set difference [expr {[mean_of [dict get $sums "clk $lane tile"]] - [mean_of [dict get $sums "clk $lane adc"]]}]
+    lappend differences $difference
+    set channel [open $report a]
+    puts $channel [format "balance ADC registers lane %d  tile minus ADC %6.1f ps" $lane [ps $difference]]
+    close $channel
+  }
+  set low [expr {-$balance_limit}]
+  set high [expr {$adc_clock_advance + $balance_limit}]
+  if {!$annotated} {
+    result "balance ADC registers" 0 "not measured: clocks ideal in a development run"
+  } elseif {[llength $differences] < 8} {
+    result "balance ADC registers" 0 "[expr {8 - [llength $differences]}] lanes without ADC registers or tile registers of clk"
+  } else {
+    set least [tcl::mathfunc::min {*}$differences]
+    set most [tcl::mathfunc::max {*}$differences]
+    result "balance ADC registers" [expr {$least >= $low && $most <= $high}] \
+      "tile minus ADC registers [ps $least] to [ps $most] ps, window [ps $low] to [ps $high] ps"
+  }
+
   foreach name {clk ring_clk} {
     set worst 0.0
     set worst_lane ""

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
-if {[llength [info procs apply_view_hold_margin]]} {
-  apply_view_hold_margin
+if {[llength [info procs apply_hold_margins]]} {
+  apply_hold_margins
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
@@ -38,8 +38,8 @@ foreach role {slow fast} {
 # required hold time at FF by 38 ps, so it is read again with them.
 read_sdc $project_dir/constraints/${design}_func.sdc
 unset_case_analysis [get_ports scan_en]
-if {[llength [info procs apply_view_hold_margin]]} {
-  apply_view_hold_margin
+if {[llength [info procs apply_hold_margins]]} {
+  apply_hold_margins
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -13,8 +13,8 @@ if {[regexp {not found|no valid objects} $sdc_messages]} {
   error "the SDC names objects that the design does not have"
 }
 unset_case_analysis [get_ports scan_en]
-if {[llength [info procs apply_view_hold_margin]]} {
-  apply_view_hold_margin
+if {[llength [info procs apply_hold_margins]]} {
+  apply_hold_margins
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
@@ -41,10 +41,10 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 # The top's port budgets count from the mean clock arrival, which its SDC
 # measures when it is read, so it is read again with the wires estimated.
-if {[llength [info procs apply_view_hold_margin]]} {
+if {[llength [info procs apply_hold_margins]]} {
   read_sdc $project_dir/constraints/${design}_func.sdc
   unset_case_analysis [get_ports scan_en]
-  apply_view_hold_margin
+  apply_hold_margins
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -78,11 +78,16 @@ foreach inst [$block getInsts] {
 # a root of their own too, so that the registers behind them can be balanced
 # apart from the others: in the first tree of this structure they came 30 to
 # 60 ps after the ungated registers and pulled the mean arrival, from which
-# the port budgets count, away from the ADC registers.
+# the port budgets count, away from the ADC registers. The ADC input
+# registers have a root of their own too, since they are clocked ahead of
+# the tile (see the balance in the clock tree stage).
 proc sink_side {inst} {
   global tile_y tile_height
   if {[string match ICG* [[$inst getMaster] getName]]} {
     return gate
+  }
+  if {[string match {*.adc_register/*} [$inst getName]]} {
+    return adc
   }
   set box [$inst getBBox]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -161,7 +166,7 @@ proc build_trunk {clock prefix trunk_y x_offset} {
       $tap_net setSigType CLOCK
       [$tap findITerm Y] connect $tap_net
       [lindex $tile_pins $lane] connect $tap_net
-      foreach {side root_y root_x} [list lane $trunk_y 3.0 north $north_root_y 3.0 gate $trunk_y 6.0] {
+      foreach {side root_y root_x} [list lane $trunk_y 3.0 north $north_root_y 3.0 gate $trunk_y 6.0 adc $trunk_y 9.0] {
         if {![dict exists $sinks "$lane $side"]} {
           continue
         }
@@ -192,5 +197,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# trunk spacing
+# With the usual spacing the router put the two trunks on neighbouring M6
+# tracks. On the east side that coupled 42 fF of ring_clk wire into the clk
+# spine, and lanes 4 and 5 clocked about 20 ps later at SS than the other
+# lanes. Every trunk net keeps three times the usual spacing (0.096 um) on
+# M5 to M7, where the extraction rules leave a third of the coupling. At
+# five and eight times global routing stopped (GRT-0229, GRT-0228) on edge
+# usage.
+create_ndr -name trunk_spacing -spacing {M5:M7 *3}
+set trunk_rule [$block findNonDefaultRule trunk_spacing]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(clock|ring)_trunk_(root|west|east|branch|tap)_} [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "trunk nets with the spacing rule: $trunk_nets"
 
 write_db $::env(STAGE_OUTPUT)

@@ -13,8 +13,8 @@ proc read_constraints {} {
     error "the SDC names objects that the design does not have"
   }
   unset_case_analysis [get_ports scan_en]
-  if {[llength [info procs apply_view_hold_margin]] && [info exists ::clock_tree_built]} {
-    apply_view_hold_margin
+  if {[llength [info procs apply_hold_margins]] && [info exists ::clock_tree_built]} {
+    apply_hold_margins
   }
 }
 
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 # behind clock gates are listed too, since only listed nets get a tree.
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clock|ring)_trunk_(lane|north|gate)_[0-7]_net$} [$net getName]]} {
+  if {[regexp {^(clock|ring)_trunk_(lane|north|gate|adc)_[0-7]_net$} [$net getName]]} {
     lappend tree_nets [$net getName]
   }
 }
@@ -241,7 +241,7 @@ proc tile_internal_latency {clock} {
 # up to a root's net.
 proc root_of {net} {
   while {$net ne "NULL"} {
-    if {[regexp {^(?:clock|ring)_trunk_(lane|north|gate)_([0-7])_net$} [$net getName] -> side lane]} {
+    if {[regexp {^(?:clock|ring)_trunk_(lane|north|gate|adc)_([0-7])_net$} [$net getName] -> side lane]} {
       return "$lane $side"
     }
     set driver [$net getFirstOutput]
@@ -290,8 +290,10 @@ proc lane_latencies {clock} {
 }
 
 # Tile minus register latency in ps, keyed by lane and register root, with
-# the tile's own tree.
+# the tile's own tree. The ADC registers' target lies the advance ahead of
+# the tile's.
 proc lane_differences {clock internal} {
+  global clock_adc_advance
   estimate_parasitics -placement
   set means [lane_latencies $clock]
   set differences [dict create]
@@ -299,10 +301,13 @@ proc lane_differences {clock internal} {
     if {![dict exists $means "$lane tile"]} {
       error "no tile clock pin of $clock in lane $lane"
     }
-    foreach side {lane north gate} {
+    foreach side {lane north gate adc} {
       if {[dict exists $means "$lane $side"]} {
-        dict set differences "$lane $side" \
-          [expr {[dict get $means "$lane tile"] + $internal - [dict get $means "$lane $side"]}]
+        set target [expr {[dict get $means "$lane tile"] + $internal}]
+        if {$side eq "adc"} {
+          set target [expr {$target - $clock_adc_advance}]
+        }
+        dict set differences "$lane $side" [expr {$target - [dict get $means "$lane $side"]}]
       }
     }
   }
@@ -352,7 +357,7 @@ proc balance_lanes {clock prefix} {
     set added {}
     for {set lane 0} {$lane < 8} {incr lane} {
       set late 0
-      foreach side {lane north gate} {
+      foreach side {lane north gate adc} {
         if {[dict exists $differences "$lane $side"] && [dict get $differences "$lane $side"] < -$step / 2.0} {
           set late 1
         }
@@ -364,7 +369,7 @@ proc balance_lanes {clock prefix} {
         lappend added "$lane tap"
         continue
       }
-      foreach side {lane north gate} {
+      foreach side {lane north gate adc} {
         if {![dict exists $differences "$lane $side"] || [dict get $differences "$lane $side"] <= $step} {
           continue
         }

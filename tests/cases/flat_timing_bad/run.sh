@@ -30,6 +30,12 @@ if ! grep -q -- '-period 450' "$out/short_period.sdc" || grep -q 'pcs_data\*' "$
   exit 1
 fi
 
+# ADC registers late
+# The ADC registers' own tree is slowed threefold on late paths, which puts
+# their mean arrival after the tile's.
+cp constraints/alkaid_cdr_func.sdc "$out/adc_late.sdc"
+echo 'set_timing_derate -clock -late 3.0 [get_cells {clock_trunk_adc_* clkbuf_*_clock_trunk_adc_*}]' >>"$out/adc_late.sdc"
+
 # netlist and parasitics
 # One tile cell names a master that no library has, and the tile's SPEF keeps
 # only its first 1,000 nets.
@@ -52,6 +58,7 @@ run() {
 run missing_file TOP_NETLIST="$out/missing.v" &
 run short_period SDC="$out/short_period.sdc" &
 run netlist_spef TILE_NETLIST="$out/tile_unknown_cell.v" TILE_SPEF="$out/tile_partial.spef" &
+run adc_late SDC="$out/adc_late.sdc" &
 wait
 
 # each faulty run must end with its verdict, exit non-zero and name its fault
@@ -79,6 +86,7 @@ expect missing_file "inputs"
 expect short_period "constraints" "loop integrator lane 0" "loop phase lane 0" \
   "loop integrator lane 7" "loop phase lane 7" "insertion clk"
 expect netlist_spef "link" "parasitics"
+expect adc_late "balance ADC registers"
 
 if [ "$missed" -ne 0 ]; then
   echo "flat timing on faulty inputs: $missed expected failures not seen"
