@@ -32,6 +32,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_wire_rc -clock -layer M5
 
+file mkdir $build_dir/reports
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 
