@@ -72,11 +72,15 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The trees' nets take no spacing rule. The global router dropped the rule
+# on the gated capture roots to relieve the strips, and in one build its
+# incremental pass then counted 200 tracks of use in one gcell of such a
+# net and stopped (GRT-0232).
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer \
-  -distance_between_buffers $clock_buffer_distance
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
 # wide leaves
 # The tree builder's clusters can reach across a lane where a few registers
