@@ -43,6 +43,12 @@ The changes so far:
   wires known. A trial build with them cut the top's hold repair cells
   from 2,208 to 608, against a target of 500, and the macro's power from
   166.1 to 133.8 mW at SS.
+* The ADC input registers have a clock root of their own, balanced 35 ps
+  at SS ahead of the tile, so that their input budget, which counts from
+  the mean arrival, needs no delay cell beside the port buffer. The clock
+  trunks keep three times the usual spacing from each other, the tree
+  builder's spacing rule is off, and the registers that capture the ring
+  inputs take 5 ps more hold margin in repair.
 * The top's sign-off configurations name the tile's main run as the
   ``cdr_lane`` macro's report, so the top counts each tile at that run's
   power whatever other run of the tile lies in the build.

@@ -817,7 +817,9 @@ root of the lane's clock gates, so that the registers behind the gates are
 balanced apart from the others, and a fifth the root of the lane's 48 ADC
 input registers. The tree builder makes the trees under the roots from LVT BUFx8 and
 BUFx12, with clusters of up to 12 sinks within 20 um and a buffer every
-30 um above the leaves. A net of these trees whose loads span more than
+30 um above the leaves. The trees' nets keep the usual spacing: with the
+tree builder's double-spacing rule on their roots, the global router
+stopped one build on a gated capture root (GRT-0232). A net of these trees whose loads span more than
 30 um is then split in two, the far half taking a copy of its buffer, and
 every leaf that drives more than four registers is a BUFx12. Each SRAM has
 a leaf buffer of its own beside its clock pin, fed from the net that starts
@@ -829,7 +831,7 @@ synchronizers, ring ports) join the lane nearest to them.
 Each root's registers are balanced to the tile's registers: the tile's
 clock pin latency plus the tile's internal latency, the mean arrival at the
 tile's registers at SS, which the tile's views give (163.3 ps for ``clk``,
-131.5 ps for ``ring_clk``), plus an allowance (16.8 ps for ``clk``, 7.1 ps
+131.5 ps for ``ring_clk``), plus an allowance (20.3 ps for ``clk``, 7.1 ps
 for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root while
 the difference exceeds one of them, about 35 ps, and one last buffer, chosen
 from a list of sizes and Vt, leaves the smallest difference. ``ring_clk`` is
@@ -854,7 +856,10 @@ and 9.7 ps for ``ring_clk`` on average over the lanes of the release 1.0
 build. A build balanced with those figures as the allowance still left the
 top's registers early for ``clk`` by 3.0 ps at SS and 7.5 ps at FF, and late
 for ``ring_clk`` by 3.4 and 1.9 ps, so the allowance adds the mean of the
-two corners (5.3 ps for ``clk``, -2.6 ps for ``ring_clk``). Flat timing
+two corners (5.3 ps for ``clk``, -2.6 ps for ``ring_clk``). With the faster
+trunk of release 1.2 ``clk`` read 0.6 ps late at SS and 6.0 ps early at FF
+on average, and one lane 10.3 ps early at FF, so ``clk`` takes 3.5 ps
+more, which splits the two corners. Flat timing
 checks the result in every lane at SS and FF against 10 ps, and holds each
 lane's ADC registers between 10 ps after the tile's registers and 45 ps
 ahead of them.

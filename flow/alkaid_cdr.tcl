@@ -272,8 +272,11 @@ set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # while the tile's own tree matched its views. With those allowances the
 # trial layout still read clk 3.0 ps early at SS and 7.5 ps at FF, and
 # ring_clk 3.4 and 1.9 ps late, so the allowance is the release's offset
-# plus the mean of the trial's two corners.
-set clock_balance_allowance {clk 16.8 ring_clk 7.1}
+# plus the mean of the trial's two corners. With the faster trunk of
+# release 1.2 clk read 0.6 ps late at SS and 6.0 ps early at FF, and one
+# lane 10.3 ps early at FF, so clk takes 3.5 ps more, which moves FF by
+# about 2.4 ps.
+set clock_balance_allowance {clk 20.3 ring_clk 7.1}
 # The ADC input registers are balanced this far ahead of the tile, in ps at
 # SS. Their hold budget counts from a register at the mean arrival, with no
 # credit for the shared trunk, so at FF each input needed a delay cell

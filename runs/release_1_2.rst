@@ -408,6 +408,73 @@ The hold ECO keeps 5 ps, and sign-off found the ring input at 0.0 ps, so
 the step from the ECO's session to sign-off still takes about 5 ps on the
 ring ports. The release build will judge whether the ECO needs more there.
 
+Top hold delay cells, third attempt
+===================================
+
+Timing of the second build at FF, one corner a session with the SDC read
+after the SPEF as sign-off reads it, found the ADC inputs' cause in two
+parts. Every input carried one delay cell beside its HB4xp67 port buffer
+(39 to 62 a lane), and with it the slack was 3.5 to 40.7 ps. The input
+budget counts from a register at the mean arrival, the capturing register
+takes the late derate and the reference the early one, and OpenSTA gives no
+credit for the trunk that both share::
+
+       0.00  318.68 ^ lanes[5].capture/decision_count[2]$_DFF_P_/CLK  (reference, early)
+      44.48  364.21 v input1044/Y (HB4xp67_ASAP7_75t_L)
+       3.10  311.69 ^ lanes[0].adc_register/adc_word[14]$_DFF_P_/CLK  (capture, late)
+       0.00  319.69   clock reconvergence pessimism
+              43.88   slack (MET)
+
+The 5% derates on about 300 ps of clock path cost about 30 ps there. The
+ADC registers' paths into the tile kept at least 63 ps of hold slack at FF
+and 152 ps at SS, so the registers can be clocked earlier.
+
+Lanes 4 and 5 also clocked about 20 ps later at SS than the other lanes.
+The branch buffer that drives them took 46 ps to receive its edge against
+29 ps on the west side, and the extracted spine net held 54 fF against
+44 fF: the router had put the ``ring_clk`` trunk on the neighbouring M6
+tracks, with 42 fF of coupling on the east spine (``clock_trunk_east_2_net``
+to ``ring_trunk_east_1_net`` and ``ring_trunk_east_2_net``). The same
+coupling carries the asynchronous ring clock's edges into ``clk``.
+
+Three changes followed, each judged at global route:
+
+* The ADC registers of each lane get a clock root of their own, balanced
+  35 ps at SS ahead of the tile's target. The port skew limit bounds the
+  advance (47 ps from the mean), and the lane's other registers stay
+  balanced to the tile. Flat timing holds the ADC registers to a window of
+  10 ps behind the tile to 45 ps ahead.
+* The trunk nets keep three times the usual spacing on M5 to M7. Five and
+  eight times stopped global routing (GRT-0229, GRT-0228, edge usage over
+  its limit).
+* The registers that capture the ring inputs take 5 ps more hold
+  uncertainty in repair. In the second build a ring input's hold at FF came
+  out 5 ps below what the ECO had left (the ADC inputs' 1.5 ps), because
+  sign-off measures the mean arrival one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (global route)
+     - Hold cells at the clock tree and global route
+     - On the ADC inputs
+   * - second build
+     - 506 + 42 = 548 (534 named as repair cells)
+     - about 350
+   * - advance 40 ps, trunk spacing three times, no port margin (from the
+       second build's placement)
+     - 217 + 52 = 269 (256)
+     - 69
+   * - advance 30 ps, 5 ps more margin on every input port
+     - 374 + 71 = 445 (431)
+     - 239
+   * - advance 35 ps, 5 ps more margin on the ring inputs only
+     - 210 + 43 = 253 (239)
+     - 53
+
+At global route the 40 ps advance put the earliest ADC register 44 ps ahead
+of the mean at SS, too near the limit; 30 ps put it 31.5 ps ahead.
+
 Not done
 ========
 

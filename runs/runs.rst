@@ -333,3 +333,43 @@ without taps, fill and decap.
      - not run
      - 10,838 own cells, 141,295 die
      - ``release_1_2.rst``
+   * - top, third attempt: ADC root 40 ps ahead, trunk spacing three times (second build's placement)
+     - ``alkaid_cdr``
+     - global route
+     - -47.5 (flow's ``scan_en`` bound)
+     - -1,447.6
+     - +1.1
+     - 0
+     -
+     - 256 hold cells
+     - ``release_1_2.rst``
+   * - top, ADC root 30 ps ahead, 5 ps more margin at every input port
+     - ``alkaid_cdr``
+     - global route
+     - -13.4 (``scan_en`` bound)
+     - -78.4
+     - +2.5
+     - 0
+     -
+     - 431 hold cells
+     - ``release_1_2.rst``
+   * - top, trunk spacing five and eight times
+     - ``alkaid_cdr``
+     - global route, stopped (GRT-0229, GRT-0228)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - top, ADC root 35 ps ahead, 5 ps more margin at the ring inputs, on the earlier tile build's views
+     - ``alkaid_cdr``
+     - GDS
+     - +184.2 (flow's final report)
+     - 0
+     - +0.7 (flow's final report)
+     - 0
+     - 0
+     - 290 hold cells
+     - ``release_1_2.rst``
