@@ -22,13 +22,16 @@ step() {
 
 # RELEASE=1 runs the main configurations with the release bars, which
 # compare their figures with runs/signoff.csv; RECORD=1, in a run without
-# RELEASE, writes that file.
+# RELEASE, writes that file for every configuration, since the
+# requirement-8 configurations check their figures against it too.
 main_flags=()
+lock_flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
   main_flags+=(--release)
 fi
 if [ "${RECORD:-0}" = 1 ]; then
   main_flags+=(--record)
+  lock_flags+=(--record)
 fi
 
 # The configurations run in the background while the project's own checks
@@ -48,14 +51,14 @@ run_config() {
 rm -f build/signoff_logs/*.status
 (
   run_config signoff_cdr_lane signoff run signoff/cdr_lane.toml -j 4 "${main_flags[@]}" --out build/signoff/cdr_lane
-  run_config signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml -j 4 --out build/signoff/cdr_lane_lock
+  run_config signoff_cdr_lane_lock signoff run signoff/cdr_lane_lock.toml -j 4 "${lock_flags[@]}" --out build/signoff/cdr_lane_lock
 ) &
 (
   while [ ! -e build/signoff_logs/signoff_cdr_lane.status ]; do
     sleep 10
   done
   run_config signoff_alkaid_cdr signoff run signoff/alkaid_cdr.toml -j 4 "${main_flags[@]}" --out build/signoff/alkaid_cdr
-  run_config signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml -j 4 --out build/signoff/alkaid_cdr_lock
+  run_config signoff_alkaid_cdr_lock signoff run signoff/alkaid_cdr_lock.toml -j 4 "${lock_flags[@]}" --out build/signoff/alkaid_cdr_lock
 ) &
 
 step four_state make four-state
