@@ -188,6 +188,12 @@ puts "leaf buffers upsized: $upsized"
 # of its 144 address, enable and data inputs needed a delay cell, and its
 # 25 fF pin slowed that leaf's ADC registers. The inputs keep over 300 ps of
 # setup slack at SS, and the read data still comes 218 ps after the clock.
+# The SRAM's view is typical only, so its clock-to-output does not slow at
+# SS while the tree does. Fed from the root's input alone, its read data
+# reached the capture registers with about 11 ps of hold slack at SS, and in
+# one build repair gave all 64 bits of three lanes a delay cell. A BUFx4
+# ahead of the leaf clocks it about 25 ps later at SS and 16 ps at FF, where
+# its inputs had at least 43 ps.
 foreach iterm $sram_clocks {
   set inst [$iterm getInst]
   set lane [lane_of $inst]
@@ -201,9 +207,16 @@ foreach iterm $sram_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clock_sram_$lane]
   $buffer setLocation [expr {$sram_x_dbu - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 2.0]}] $sram_y_dbu
   $buffer setPlacementStatus PLACED
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_sram_delay_$lane]
+  $delay setLocation [expr {$sram_x_dbu - [[$buffer getMaster] getWidth] - [[$delay getMaster] getWidth] - [ord::microns_to_dbu 2.0]}] $sram_y_dbu
+  $delay setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block clock_sram_delay_${lane}_net]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect [[$root findITerm A] getNet]
+  [$delay findITerm Y] connect $delay_net
   set net [odb::dbNet_create $block clock_sram_${lane}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$root findITerm A] getNet]
+  [$buffer findITerm A] connect $delay_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   puts "[$inst getName]: clock from the input of [$root getName]"
