@@ -822,10 +822,13 @@ tree builder's double-spacing rule on their roots, the global router
 stopped one build on a gated capture root (GRT-0232). A net of these trees whose loads span more than
 30 um is then split in two, the far half taking a copy of its buffer, and
 every leaf that drives more than four registers is a BUFx12. Each SRAM has
-a leaf buffer of its own beside its clock pin, fed from the net that starts
-its lane's register root, ahead of the buffers that balance the root to the
-tile, so that the SRAM clocks before the registers that drive it and its
-50 ps hold time needs no delay cells. The top's registers outside the lanes (reset
+a leaf buffer of its own beside its clock pin, fed through one BUFx4 from
+the net that starts its lane's register root, ahead of the buffers that
+balance the root to the tile, so that the SRAM clocks before the registers
+that drive it and its 50 ps hold time needs no delay cells. The BUFx4 is
+there because the SRAM's view is typical only: its clock-to-output does not
+slow at SS while the tree does, and without it the read data reached the
+capture registers with about 11 ps of hold slack at SS. The top's registers outside the lanes (reset
 synchronizers, ring ports) join the lane nearest to them.
 
 Each root's registers are balanced to the tile's registers: the tile's

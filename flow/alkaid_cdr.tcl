@@ -318,6 +318,7 @@ set clock_net_span 30
 # usual 5 ps.
 set hold_margin 5
 set eco_hold_margin 5
+set eco_repair_slew 1
 set view_hold_margin 15
 set view_early_derate 0.90
 set port_hold_margin 5

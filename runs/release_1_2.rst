@@ -475,6 +475,70 @@ Three changes followed, each judged at global route:
 At global route the 40 ps advance put the earliest ADC register 44 ps ahead
 of the mean at SS, too near the limit; 30 ps put it 31.5 ps ahead.
 
+The same flow was then built on the tile that the committed flow makes
+(the tile's hold ECO now reads the SDC again after the SPEF, which moved
+its Vt recovery by a few cells: 13.136 mW, setup +3.4 ps, hold +6.3 ps,
+every sign-off check passed). Two faults of the flow showed only in a
+build from an empty folder:
+
+* Global routing stopped writing its congestion markers (ODB-0269): the
+  stage had no ``reports`` folder of its own. It now makes it.
+* The incremental global route then stopped on congestion (GRT-0232) at
+  lane 1's gated capture root, with 200 tracks of use counted in one
+  gcell of 15. The router had dropped the tree builder's spacing rule on
+  such roots in every build (GRT-0273), so the trees are now built without
+  it. The trunks keep their own rule.
+
+That build (detailed route 0 violations) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build
+     - Third build
+   * - hold repair cells at the clock tree, global route, ECO
+     - 506, 42, 60 (608)
+     - 216, 101, 38 (355; 334 left in the routed database)
+   * - on the ADC inputs, in the routed database
+     - 399
+     - 136, beside the 384 HB4xp67 port buffers (all still in place)
+   * - tiles' clock pins at SS, latest minus earliest lane
+     - 272.8 to 302.8 ps (30.0 ps)
+     - 216.5 to 232.0 ps (15.5 ps)
+   * - east spine (``clock_trunk_east_2_net``), total and to the ring trunk
+     - 54.1 fF, 42 fF
+     - 28.4 fF, 4.3 fF
+   * - sign-off hold at FF, setup at SS
+     - +0.0 ps (ring input), +199.9 ps
+     - +3.1 ps (scan link into an ADC register), +180.3 ps
+   * - port skew at SS
+     - 29.3 ps (a PCS register)
+     - 40.0 ps (an ADC register), against 47.05 ps
+
+Sign-off's timing checks (``--only`` slack, clocks, electrical, corners,
+parasitics, sdc, constrained, exceptions, placement, grid, macros) passed
+on it. ``make flat-timing`` passed every item but one: at FF lane 3's
+registers sat 10.3 ps ahead of its tile's against the 10 ps limit. Over
+the lanes the top's registers read 0.6 ps late at SS and 6.0 ps early at
+FF, because the faster trunk changed how the two corners scale. The
+balance allowance for ``clk`` is therefore 20.3 ps in place of 16.8 ps,
+which moves FF by about 2.4 ps and keeps SS within about 8 ps.
+
+The build with the new allowance held 531 hold cells (412 at the clock
+tree, 74 at global route, 76 in the ECO). 192 of them sat on the SRAMs'
+read data in lanes 2, 4 and 6, one on each of the 64 bits. The SRAM's view
+is typical only, so its clock-to-output (196 ps with the early derate) does
+not slow at SS while the tree does, and with the SRAM clocked from its
+root's input alone the read data reached the capture registers with about
+11 ps of hold slack at SS in the build before (sign-off's worst hold at SS,
+``lanes[4].memory/memory/rd_out[63]``). The gated capture registers of
+those lanes came out a few ps later in the new balance, and the clock-tree
+stage's repair, at 5 ps of margin, gave every bit a cell; at FF the same
+paths then had 110 ps. The SRAM's leaf buffer is now fed through one BUFx4,
+which clocks it about 25 ps later at SS and 16 ps at FF. Its inputs, which
+bind at FF, had at least 43 ps of hold slack there.
+
 Not done
 ========
 

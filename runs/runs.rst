@@ -373,3 +373,33 @@ without taps, fill and decap.
      - 0
      - 290 hold cells
      - ``release_1_2.rst``
+   * - top, third attempt on the committed tile, from an empty folder
+     - ``alkaid_cdr``
+     - global route, stopped (ODB-0269, then GRT-0232)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - top, third attempt, tree without the spacing rule
+     - ``alkaid_cdr``
+     - GDS, sign-off timing checks
+     - +180.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 334 hold cells
+     - ``release_1_2.rst``
+   * - top, balance allowance 20.3 ps
+     - ``alkaid_cdr``
+     - GDS
+     - +188.6 (flow's final report)
+     - 0
+     - +1.3 (flow's final report)
+     - 0
+     - 0
+     - 531 hold cells, 192 on SRAM read data
+     - ``release_1_2.rst``

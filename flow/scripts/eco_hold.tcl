@@ -54,10 +54,18 @@ if {![info exists hold_buffer_percent]} {
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
+
+# slew on the extracted wires
+# A level may repair slew here as well. At the top one leaf of the scan
+# enable read 342 ps at SS once extracted, against the 320 ps limit, where
+# the global-route estimate had kept it inside.
+if {[info exists eco_repair_slew] && $eco_repair_slew} {
+  repair_design -slew_margin $slew_margin
+}
 
 # Where a level frees delay cells for hold repair, only hold repair gets them.
 if {[info exists hold_delay_cells]} {
@@ -68,10 +76,11 @@ if {[info exists hold_delay_cells]} {
   set_dont_use $hold_delay_cells
 }
 
-# legalize the new buffers alone
+# legalize the new and resized cells alone
 set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -90,7 +99,7 @@ set masters [dict create]
 foreach inst $added {
   dict incr masters [[$inst getMaster] getName]
 }
-puts "hold ECO: new cells by master: $masters"
+puts "hold ECO: new and resized cells by master: $masters"
 if {[llength $added] == 0} {
   puts "hold ECO: no buffers, the routed database stands"
   write_db $::env(STAGE_OUTPUT)
