@@ -24,8 +24,14 @@ Release 1.2
 
 Release 1.2 is in preparation and has not been built as a release. It
 recovers power and area that closure spent in release 1.1, with the
-function, the clocks, the outlines and every release 1.1 bar unchanged.
-The changes so far:
+function, the clocks and the outlines unchanged. A record build of both
+levels at ``10857cf`` gave the tile 13.14 mW and the macro 133.8 mW at SS
+(release 1.1: 17.15 and 166.1 mW), with 339 hold repair cells at the top
+(2,208), and sign-off passed every check that was run. Two of the
+project's own bars are missed on it: the tile's utilization (48.2% in the
+held outline, against 58%) and flat timing's balance of the top's
+registers to the tile's (10.2 ps in one lane at SS, against 10 ps). The
+changes so far:
 
 * The tile may use the cells below x1 drive and the x1p5 sizes, which the
   platform bars to ease congestion. The tile routes clean with them, and a
@@ -47,8 +53,11 @@ The changes so far:
   at SS ahead of the tile, so that their input budget, which counts from
   the mean arrival, needs no delay cell beside the port buffer. The clock
   trunks keep three times the usual spacing from each other, the tree
-  builder's spacing rule is off, and the registers that capture the ring
-  inputs take 5 ps more hold margin in repair.
+  builder's spacing rule is off, the SRAMs' clock leaves are fed through a
+  BUFx4, the registers that capture the ring inputs take 5 ps more hold
+  margin in repair, and the top's hold ECO repairs slew on the extracted
+  wires first. The balance allowance for ``clk`` is 20.3 ps.
+* ``RECORD=1 make signoff`` records the requirement-8 configurations too.
 * The top's sign-off configurations name the tile's main run as the
   ``cdr_lane`` macro's report, so the top counts each tile at that run's
   power whatever other run of the tile lies in the build.

@@ -869,7 +869,10 @@ ahead of them.
 
 Hold is repaired at the top after the tree, at global route and on the
 routed, extracted database, at SS and FF together, with these margins over
-the specification's 8 ps:
+the specification's 8 ps. The repair on the routed database repairs slew
+first, because one leaf of the scan enable read 342 ps at SS once
+extracted, against the 320 ps limit, where the global-route estimate had
+kept it inside.
 
 .. list-table::
    :header-rows: 1

@@ -539,31 +539,124 @@ paths then had 110 ps. The SRAM's leaf buffer is now fed through one BUFx4,
 which clocks it about 25 ps later at SS and 16 ps at FF. Its inputs, which
 bind at FF, had at least 43 ps of hold slack there.
 
+With the SRAM clock moved, sign-off (every check but ``drc``) failed only
+``electrical``: one leaf of the scan enable in lane 1 read 342 ps of slew
+at SS at two clones that global-route repair had added, and 331 ps at 12
+scan enables of lane 1's ring node, against the 320 ps limit::
+
+    fail slew/func/SS: 14 pins over; worst clone2018/A 0.3421 ns (at most 0.32), clone2019/A 0.3421 ns (at most 0.32)
+
+The global-route estimate had kept the net inside the limit. The hold ECO
+on the routed database now repairs slew on the extracted wires before its
+hold repair, and legalizes and routes again the cells that it resizes
+along with the new ones. It ran again on the same routed database.
+
+Record build
+============
+
+Both levels of the committed flow at ``10857cf``: the tile from the
+sources (``make -f flow/Makefile.flow cdr_lane-views``), the top on that
+tile's views from synthesis to its clock trunk, and the top's stages from
+the clock tree on, by the same stage scripts, after the two fixes above.
+Sign-off ran with ``--record`` on both main configurations and on both
+requirement-8 configurations, every check but ``drc`` at the top
+(``drc`` in a run of its own), and wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=4012.7 wire_length_um=1.3846e+05 power_mw=13.136 ... setup_slack_ns=0.003383 hold_slack_ns=0.00633 ...
+    SIGNOFF PARTIAL alkaid_cdr (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, record; not run: drc, faults
+    figures: ... cell_area_um2=1591.3 wire_length_um=1.6383e+05 power_mw=133.79 ... setup_slack_ns=0.18788 hold_slack_ns=0.004966 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Record build
+   * - tile power at SS, sustained workload
+     - 17.15 mW
+     - 13.14 mW (-23.4%)
+   * - macro power at SS
+     - 166.1 mW
+     - 133.8 mW (-19.5%; SRAMs 23.9 mW from their typical view, an estimate)
+   * - tile setup at SS, hold at FF
+     - +10.0 ps, +7.8 ps
+     - +3.4 ps, +6.3 ps
+   * - top setup at SS, hold at FF
+     - +190.7 ps, +7.6 ps
+     - +187.9 ps, +5.0 ps (a scan link in lane 6's capture control)
+   * - top hold delay cells
+     - 2,208
+     - 339 added by repair (219 at the clock tree, 70 at global route, 50
+       in the ECO), 325 left in the routed database, beside the 384
+       HB4xp67 port buffers
+   * - hold cells by class, routed
+     - ADC inputs 773, scan links 600, SRAM 427, capture and packer 34,
+       ring 37, other 337
+     - ADC inputs 141, scan links 111, tile to capture 33, ring inputs 27,
+       other 13
+   * - cells: tile synthesized and placed, top placed, macro placed
+     - 38,298, 37,986, 12,439, 316,327
+     - 35,984, 36,332, 10,624, 301,280
+   * - flat timing: setup, hold at SS and FF
+     - +10.0, +28.9, +7.4 ps
+     - +3.4, +10.8, +5.0 ps
+   * - clock insertion through the hierarchy, ``clk`` and ``ring_clk``
+     - 552.4, 423.6 ps
+     - 511.8, 358.7 ps
+   * - port skew at SS, clock slew at TT
+     - 20.8 ps, 47.6 ps
+     - 45.2 ps (an ADC register, limit 47.05 ps), 41.8 ps
+   * - static drop at the top, VDD and VSS
+     - 1.88%, 1.90%
+     - 1.44%, 1.45%
+
+``make flat-timing`` passed every item but one, the balance of ``clk`` at
+SS in lane 4, where the top's registers sit 10.2 ps after the tile's
+against the project's 10 ps. Across the lanes the top's registers read
+5.7 ps late at SS and 3.0 ps early at FF: the allowance of 20.3 ps split
+the two corners as intended, but the corners sit 8.7 ps apart, and the
+balance trims leave each root up to about 9 ps from its target, so the
+10 ps window holds only about 1 ps of trim on either side. The miss is
+listed in the pending list. The balance is made at SS alone, on placement
+estimates; choosing each root's trim against both corners would remove
+the corner term. The ADC registers sat 25.3 to 36.5 ps ahead of their
+tiles at SS, inside their window.
+
+Port skew passed with 1.9 ps to spare at an ADC register of lane 7, which
+sits 45.2 ps ahead of the mean. The advance of 35 ps with the lane's
+15 ps spread of ADC leaves is therefore at its bound, and a smaller advance
+or a balance of the ADC root by its earliest register would give margin
+back.
+
+The other project checks passed on this build: ``four-state``,
+``loop-latency``, ``scan-shift``, ``flat-timing-bad`` (with the new case in
+which the ADC registers' late tree fails their window), ``check-views`` and
+``manifest-bad``, each with its faulty inputs. ``physical-figures`` failed
+on the tile's utilization alone, as listed.
+
 Not done
 ========
 
-* Release 1.2 has not been built as a release: no ``RECORD=1`` run, no
-  ``RELEASE=1 make signoff`` from a clean checkout, and ``runs/signoff.csv``
-  still holds release 1.1's figures, so ``record`` fails on every new
-  build.
-* The trial top ran without ``drc``, on the tile build before the slew
-  margin, so its ``levels`` check failed.
-* The hold target of 500 cells is missed at 608 after two attempts. The
-  third, the ADC registers on a root of their own at the mean arrival, is
-  not built.
+* Release 1.2 has not been built as a release. The record build above is
+  recorded in ``runs/signoff.csv``, but no ``RELEASE=1 make signoff`` has
+  run from a clean checkout. The top of the record build was not made by
+  one ``make`` from an empty folder: its stages from the clock tree on ran
+  by the same stage scripts on the clock trunk database of the build
+  before.
+* ``make flat-timing`` misses its ``clk`` balance at SS in lane 4 by
+  0.2 ps (listed). Port skew passes with 1.9 ps to spare.
+* The tile's utilization stays at 48.2% in the held outline (listed).
 * Margins fell where closure had spent them: the top's hold at FF is
-  +0.0 ps at a ring input in sign-off and +0.6 ps in flat timing (release
-  1.1: +7.6 and +7.4 ps), and the tile's setup is +3.6 ps (+10.0 ps). It
-  was +3.4 ps before Vt recovery, below that stage's 10 ps floor, so the
-  stage held the worst slack where it stood.
+  +5.0 ps in sign-off and flat timing (release 1.1: +7.6 and +7.4 ps), and
+  the tile's setup is +3.4 ps (+10.0 ps). The tile's setup was below the
+  Vt recovery stage's 10 ps floor before that stage, so the stage held the
+  worst slack where it stood.
 * ``make power-report``'s hold study stopped in the resizer's
   ``remove_buffers`` on the top's global-route database, so the top's hold
-  classes were read only from routed databases. On the tile, the report
-  also ran on release 1.1's placed and global-route databases (17.00 and
-  19.08 mW, with estimated wires).
-* The design review table has no rows for the changes of this release
-  (the tile's cells below x1, the SRAMs' clocking, the delay-cell port
-  buffers).
+  classes were read only from routed databases. The hold classes of the
+  builds in this record were counted on the routed databases by walking
+  each delay cell to its source and sink, outside the repository.
 * ``make mutant-survivors`` does not repeat the exhaustive model of the
   compressor tree and the 20 million random cycles of release 1.1's
   analysis; its induction proof covers every input of ``farrow_slot``.

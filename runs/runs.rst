@@ -403,3 +403,23 @@ without taps, fill and decap.
      - 0
      - 531 hold cells, 192 on SRAM read data
      - ``release_1_2.rst``
+   * - record build: SRAM clock behind a BUFx4, slew repaired in the hold ECO
+     - ``alkaid_cdr``
+     - GDS, sign-off with ``--record`` (``drc`` apart)
+     - +187.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,591 (10,624 cells, 325 hold cells)
+     - ``release_1_2.rst``
+   * - record build, tile from the committed flow
+     - ``cdr_lane``
+     - GDS, sign-off with ``--record``
+     - +3.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,013
+     - ``release_1_2.rst``

@@ -30,16 +30,20 @@ called for an RTL change. Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
 **Release 1.2 in preparation.** The tile now uses the cells below x1 drive,
-which the platform bars, and a build from the sources passed every
-sign-off check but `record`, whose figures moved, at 13.14 mW against
-release 1.1's 17.15 mW. The top's hold repair
-keeps its 15 ps margin only where the tile's views are optimistic, its
-SRAMs are clocked ahead of their drivers and its port budgets are measured
-with the wires known. A trial top on the new tile came to 133.8 mW against
-166.1 mW and 608 hold delay cells against 2,208 (target 500), with every
-check that was run passing but `levels`, whose tile run predates the
-tile's slew fix, and with `drc` not run. Neither level has been built as a
-release yet, so the table below is release 1.1's (`runs/release_1_2.rst`).
+which the platform bars, and the top's clock and hold repair were reworked
+at the causes of its 2,208 hold delay cells: the ADC registers have a clock
+root of their own ahead of the tile, the SRAMs are clocked ahead of their
+drivers, the two clock trunks are spaced apart, and hold repair keeps extra
+margin only where the tile's views or the port budgets need it. A record
+build of both levels at `10857cf` (`runs/release_1_2.rst`, section Record
+build) gave the tile 13.14 mW against 17.15 mW and the macro 133.8 mW
+against 166.1 mW at SS, with 339 hold repair cells at the top against
+2,208 (target 500). Sign-off passed every check that was run at both levels
+(`drc` of the top in a run of its own), and its figures are recorded in
+`runs/signoff.csv`. `make flat-timing` missed its balance of the top's
+registers to the tile's by 0.2 ps in one lane, and the tile's utilization
+stays at 48.2% in the held outline. Release 1.2 has not been built as a
+release yet, so the table below is release 1.1's.
 
 ## Targets and results
 
@@ -97,6 +101,12 @@ an estimate.
   freeze and is held for the SoC, against the specification's 58% and the
   56% to 60% that `make physical-figures` checks. Restoring 58% needs a
   smaller tile and die.
+- **Balance across the tile's edge.** On the release 1.2 record build,
+  `make flat-timing` finds lane 4's top registers 10.2 ps after its tile's
+  at SS, against the project's own 10 ps. The balance is made at SS on
+  placement estimates, and the two corners now sit 8.7 ps apart, which
+  leaves the trims about 1 ps on either side. Choosing the trims against
+  both corners would remove that term.
 - **Lock range.** From a zero preset the loop does not hold lock between
   about 150 and 650 ppm, for the same reason; the top's workload run shows
   lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
