@@ -345,7 +345,8 @@ second trial build.
      - serious
      - None within the held outline, and no cells may be added to reach a
        size. The miss is listed with its figure.
-     - ``make physical-figures``: fails at 48.2%, listed in the pending list
+     - ``make physical-figures`` on the release 1.2 record build: fails at
+       48.2%, listed in the pending list
    * - 29
      - The ADC advance, about 20 ps at FF, takes the scan links from ADC
        registers into capture registers, 18 of which had under 10 ps of
@@ -354,8 +355,9 @@ second trial build.
      - The flow lifts the case analysis on ``scan_en``, so hold repair sees
        the shift paths and gives those links delay cells. They are counted
        with the top's hold cells.
-     - sign-off ``slack`` hold in ``shift`` at FF, and the hold cells by
-       class in the release build
+     - sign-off ``slack`` hold in ``shift`` at FF on the release 1.2 record
+       build: +5.0 ps, met; 31 delay cells on links between ADC and capture
+       registers
    * - 30
      - The advance recovers only part of the ADC inputs' hold loss: about
        20 ps at FF, less the 5 ps by which the mean moves with the ADC
@@ -364,7 +366,8 @@ second trial build.
      - minor
      - None. Repair adds a cell only where the slack falls short, and a
        larger advance would break the port skew limit.
-     - hold cells by class in the release build
+     - hold cells on the release 1.2 record build: 141 on the 384 ADC
+       inputs, 339 added at the top in all (target 500), met
    * - 31
      - Flat timing's ADC window (10 ps behind the tile to the advance plus
        10 ps ahead) passes a layout whose earliest ADC register sits more
@@ -372,7 +375,9 @@ second trial build.
      - minor
      - None in flat timing. Port skew against the mean is sign-off's
        ``clocks`` check at every corner, and the window keeps to the balance.
-     - sign-off ``clocks`` port skew items
+     - sign-off ``clocks`` port skew on the release 1.2 record build:
+       45.2 ps at an ADC register at SS against 47.05 ps, met with 1.9 ps
+       to spare
    * - 32
      - At three times the usual spacing the trunks keep about a third of
        their coupling: the extraction rules give M6 between M5 and M7
@@ -385,8 +390,9 @@ second trial build.
        spacing, global routing stopped with GRT-0229 and GRT-0228 on edge
        usage, so the trunks keep three times. The remaining lane-to-lane
        spread is measured.
-     - extracted clock arrival at the tiles' pins and the trunks' coupling
-       in the release build
+     - the release 1.2 record build: the tiles' clock pins 215.7 to
+       228.9 ps at SS, 13.2 ps apart (30.0 ps before), the east spine's
+       coupling to the ring trunk 4.5 fF (42 fF before)
    * - 33
      - The HB4xp67 port buffers are cells that the top's don't-use list
        bars (``*xp*``), so the resizer can neither size them nor put one
@@ -394,7 +400,8 @@ second trial build.
      - minor
      - None. The placement stage sets them after its repair, and no later
        repair step removes a port buffer.
-     - count of HB4xp67 port buffers in the routed database
+     - the routed database of the release 1.2 record build: all 384 ADC
+       port buffers are HB4xp67
    * - 34
      - The specification's Size table still plans release 1.1's macro
        (316,327 placed cells).
