@@ -579,6 +579,9 @@ requirement-8 configurations, every check but ``drc`` at the top
    * - macro power at SS
      - 166.1 mW
      - 133.8 mW (-19.5%; SRAMs 23.9 mW from their typical view, an estimate)
+   * - power at TT (``make power-report``), tile and macro
+     - 20.63 mW, 194.8 mW
+     - 15.92 mW, 156.9 mW (134.2 mW at SS by the same report)
    * - tile setup at SS, hold at FF
      - +10.0 ps, +7.8 ps
      - +3.4 ps, +6.3 ps
@@ -590,11 +593,11 @@ requirement-8 configurations, every check but ``drc`` at the top
      - 339 added by repair (219 at the clock tree, 70 at global route, 50
        in the ECO), 325 left in the routed database, beside the 384
        HB4xp67 port buffers
-   * - hold cells by class, routed
+   * - hold cells by class, routed (``make power-report``)
      - ADC inputs 773, scan links 600, SRAM 427, capture and packer 34,
        ring 37, other 337
-     - ADC inputs 141, scan links 111, tile to capture 33, ring inputs 27,
-       other 13
+     - ADC inputs 141, scan links 118, tile to capture and packer 33,
+       ring 33, SRAM 0, other 14
    * - cells: tile synthesized and placed, top placed, macro placed
      - 38,298, 37,986, 12,439, 316,327
      - 35,984, 36,332, 10,624, 301,280
@@ -655,8 +658,9 @@ Not done
 * ``make power-report``'s hold study stopped in the resizer's
   ``remove_buffers`` on the top's global-route database, so the top's hold
   classes were read only from routed databases. The hold classes of the
-  builds in this record were counted on the routed databases by walking
-  each delay cell to its source and sink, outside the repository.
+  trial builds of the third attempt were counted on their routed
+  databases by walking each delay cell to its source and sink, outside the
+  repository; those of the record build come from ``make power-report``.
 * ``make mutant-survivors`` does not repeat the exhaustive model of the
   compressor tree and the 20 million random cycles of release 1.1's
   analysis; its induction proof covers every input of ``farrow_slot``.
