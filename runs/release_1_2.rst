@@ -632,6 +632,10 @@ sits 45.2 ps ahead of the mean. The advance of 35 ps with the lane's
 or a balance of the ADC root by its earliest register would give margin
 back.
 
+``runs/alkaid_cdr_routed_1_2_record.png`` is the routed top of this build,
+drawn by ``flow/scripts/top_image.tcl`` (the ``alkaid_cdr-image`` stage) as
+the README's picture of release 1.1 is.
+
 The other project checks passed on this build: ``four-state``,
 ``loop-latency``, ``scan-shift``, ``flat-timing-bad`` (with the new case in
 which the ADC registers' late tree fails their window), ``check-views`` and
