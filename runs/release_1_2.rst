@@ -638,8 +638,8 @@ the README's picture of release 1.1 is.
 
 The other project checks passed on this build: ``four-state``,
 ``loop-latency``, ``scan-shift``, ``flat-timing-bad`` (with the new case in
-which the ADC registers' late tree fails their window), ``check-views`` and
-``manifest-bad``, each with its faulty inputs. ``physical-figures`` failed
+which the ADC registers' late tree fails their window), ``check-views``,
+``manifest-bad`` and ``mutant-survivors``, each with its faulty inputs. ``physical-figures`` failed
 on the tile's utilization alone, as listed.
 
 Not done
