@@ -632,6 +632,10 @@ sits 45.2 ps ahead of the mean. The advance of 35 ps with the lane's
 or a balance of the ADC root by its earliest register would give margin
 back.
 
+CI (``.ci/run`` with an empty home folder) on a fresh clone of ``a9f76c0``,
+which holds every flow change of the record build, passed its 10 steps in
+951 s.
+
 ``runs/alkaid_cdr_routed_1_2_record.png`` is the routed top of this build,
 drawn by ``flow/scripts/top_image.tcl`` (the ``alkaid_cdr-image`` stage) as
 the README's picture of release 1.1 is.
