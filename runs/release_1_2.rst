@@ -560,7 +560,8 @@ tile's views from synthesis to its clock trunk, and the top's stages from
 the clock tree on, by the same stage scripts, after the two fixes above.
 Sign-off ran with ``--record`` on both main configurations and on both
 requirement-8 configurations, every check but ``drc`` at the top
-(``drc`` in a run of its own), and wrote ``runs/signoff.csv``::
+(``drc`` in a run of its own, which passed, 3 of 3 items), and wrote
+``runs/signoff.csv``::
 
     SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     figures: ... cell_area_um2=4012.7 wire_length_um=1.3846e+05 power_mw=13.136 ... setup_slack_ns=0.003383 hold_slack_ns=0.00633 ...

@@ -38,8 +38,8 @@ margin only where the tile's views or the port budgets need it. A record
 build of both levels at `10857cf` (`runs/release_1_2.rst`, section Record
 build) gave the tile 13.14 mW against 17.15 mW and the macro 133.8 mW
 against 166.1 mW at SS, with 339 hold repair cells at the top against
-2,208 (target 500). Sign-off passed every check that was run at both levels
-(`drc` of the top in a run of its own), and its figures are recorded in
+2,208 (target 500). Sign-off passed every check at both levels (the top's
+`drc` in a run of its own), and its figures are recorded in
 `runs/signoff.csv`. `make flat-timing` missed its balance of the top's
 registers to the tile's by 0.2 ps in one lane, and the tile's utilization
 stays at 48.2% in the held outline. Release 1.2 has not been built as a
