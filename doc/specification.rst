@@ -867,6 +867,22 @@ checks the result in every lane at SS and FF against 10 ps, and holds each
 lane's ADC registers between 10 ps after the tile's registers and 45 ps
 ahead of them.
 
+The hold ECO sizes the trims again on the routed and extracted database,
+at SS and FF together, before it repairs hold. The tree chose each trim
+root by root at SS on placement estimates, which left single roots up to
+9.5 ps off, and the routed lanes of release 1.2 then spread over 9.5 ps
+at each corner, with the corners 8.7 ps apart. The ECO takes for each lane
+the trim sizes from the same list, on the lane, north and gate roots
+together, and the Vt of the tile's tap (SLVT or LVT, the same outline and
+pins, so its wires stay), that give the smallest of the two corners' larger
+difference, and keeps the built choice unless another gains 0.5 ps. The
+tile's side is the tile pin's extracted arrival plus the views' internal
+latency at that corner, plus the offset by which flat timing read the
+tile's registers later than that sum on the release 1.2 record build:
+3.8 ps at SS and 1.4 ps at FF for ``clk``, 3.9 and 2.1 ps for ``ring_clk``
+(per lane within 0.5 ps of those means for ``clk`` and 1.2 ps for
+``ring_clk``). The ADC roots keep their trims.
+
 Hold is repaired at the top after the tree, at global route and on the
 routed, extracted database, at SS and FF together, with these margins over
 the specification's 8 ps. The repair on the routed database repairs slew

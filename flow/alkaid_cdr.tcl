@@ -277,6 +277,14 @@ set clock_delay_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # lane 10.3 ps early at FF, so clk takes 3.5 ps more, which moves FF by
 # about 2.4 ps.
 set clock_balance_allowance {clk 20.3 ring_clk 7.1}
+# The hold ECO sizes the trims again on the extracted wires, against both
+# corners, by clock and trunk prefix, and may give a tile's tap LVT to clock
+# the tile later. Flat timing reads the tile's registers later than its pin
+# plus the views' internal latency, by the offsets in ps that the release
+# 1.2 record build measured on one database (3.4 to 4.2 ps for clk at SS).
+set balance_trim_clocks {clk clock_trunk ring_clk ring_trunk}
+set clock_tap_trims {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
+set balance_view_offset {clk {slow 3.8 fast 1.4} ring_clk {slow 3.9 fast 2.1}}
 # The ADC input registers are balanced this far ahead of the tile, in ps at
 # SS. Their hold budget counts from a register at the mean arrival, with no
 # credit for the shared trunk, so at FF each input needed a delay cell

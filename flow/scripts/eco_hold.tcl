@@ -59,6 +59,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+if {[info exists balance_trim_clocks]} {
+  source $project_dir/flow/scripts/balance_trims.tcl
+}
+
 # slew on the extracted wires
 # A level may repair slew here as well. At the top one leaf of the scan
 # enable read 342 ps at SS once extracted, against the 320 ps limit, where
@@ -107,11 +111,18 @@ if {[llength $added] == 0} {
 }
 
 # nets that gained a buffer lose their wires and are routed again
+# A cell that changed only its Vt keeps its outline and pins, so its wires
+# stand.
 set touched {}
 foreach inst $added {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [regsub {_S?L$} [dict get $before $name] {}] eq [regsub {_S?L$} [[$inst getMaster] getName] {}]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

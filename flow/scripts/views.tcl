@@ -44,10 +44,11 @@ puts -nonewline $file $liberty
 close $file
 
 # internal latency
-# The mean clock arrival at the block's registers, from its clock port, at
-# the slow corner. The top balances its own registers to it.
-if {$corner eq "SS"} {
-  set file [open $views/${design}_latency.txt w]
+# The mean clock arrival at the block's registers, from its clock port. The
+# top balances its own registers to it, at the slow corner in its clock tree
+# and at both corners in its hold ECO.
+if {$corner ne "TT"} {
+  set file [open $views/${design}_[dict get {SS latency FF latency_fast} $corner].txt w]
   foreach clock [all_clocks] {
     puts $file "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
   }
