@@ -169,8 +169,8 @@ proc balance_trims {clock prefix} {
     dict set by_tap $master_name [lane_arrival_sums $clock $trim_of]
   }
 
-  # per lane, the choice with the smallest worst corner, kept unless another
-  # is better by half a ps
+  # per lane, the choice with the smallest worst corner, unless the built
+  # one is within half a ps of it
   set as_built {}
   set chosen {}
   set changed {}
@@ -188,10 +188,13 @@ proc balance_trims {clock prefix} {
     set best_worst [worst_difference $lane $kept]
     foreach choice [combinations $options] {
       set worst [worst_difference $lane $choice]
-      if {$worst < $best_worst - 0.5} {
+      if {$worst < $best_worst} {
         set best $choice
         set best_worst $worst
       }
+    }
+    if {$best_worst > [worst_difference $lane $kept] - 0.5} {
+      set best $kept
     }
     dict for {name master} $best {
       set inst [expr {$name eq "tap" ? [lindex $taps $lane] : [$block findInst $name]}]

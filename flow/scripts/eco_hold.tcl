@@ -61,6 +61,13 @@ global_route -start_incremental
 
 if {[info exists balance_trim_clocks]} {
   source $project_dir/flow/scripts/balance_trims.tcl
+
+  # The port budgets' reference register moves with the trims, so the SDC
+  # is read again.
+  read_sdc $project_dir/constraints/${design}_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  apply_hold_margins
+  report_worst_slack -min
 }
 
 # slew on the extracted wires
@@ -81,15 +88,27 @@ if {[info exists hold_delay_cells]} {
 }
 
 # legalize the new and resized cells alone
+# A cell that changed only its Vt keeps its outline and pins, so it stays
+# in place and its wires stand.
 set added {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend added $inst
+    continue
+  }
+  set old [dict get $before $name]
+  if {[regsub {_S?L$} $old {}] ne [regsub {_S?L$} $master {}]} {
+    lappend added $inst
+    continue
+  }
+  if {$old ne $master} {
+    lappend swapped $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -100,26 +119,19 @@ foreach inst [$block getInsts] {
 }
 
 set masters [dict create]
-foreach inst $added {
+foreach inst [concat $added $swapped] {
   dict incr masters [[$inst getMaster] getName]
 }
 puts "hold ECO: new and resized cells by master: $masters"
-if {[llength $added] == 0} {
+if {[llength $added] + [llength $swapped] == 0} {
   puts "hold ECO: no buffers, the routed database stands"
   write_db $::env(STAGE_OUTPUT)
   exit
 }
 
 # nets that gained a buffer lose their wires and are routed again
-# A cell that changed only its Vt keeps its outline and pins, so its wires
-# stand.
 set touched {}
 foreach inst $added {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [regsub {_S?L$} [dict get $before $name] {}] eq [regsub {_S?L$} [[$inst getMaster] getName] {}]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
