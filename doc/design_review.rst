@@ -408,3 +408,65 @@ second trial build.
      - minor
      - The table gains the release 1.2 counts once the release is built.
      - release 1.2 record
+
+Release 1.2 review of the clock balance
+=======================================
+
+The hold ECO sizes the balance trims again on the extracted wires
+(specification, section Clocks). The change was reviewed by a reviewer who
+had no part in it, with the requirements, the plan, the scripts and the
+figures of the first trial on the record build's routed database. A second
+read of the SDC was shown to move the port budgets' reference to the new
+register nearest the mean, and the ECO and flat timing were found to
+average the same registers in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The search moves each lane's registers against its tile and keeps
+       the ADC roots, and nothing bounds the shift of the mean over all the
+       top's registers, from which the port budgets and the port skew
+       count. With the average lane of the record build the best choice is
+       the LVT tap with the registers 3.2 ps later at SS. If every lane did
+       that, the mean would move 2.4 ps later and lane 7's earliest ADC
+       register would sit 47.6 ps from it, over the 47.05 ps limit (1.85 ps
+       to spare in the record build).
+     - serious
+     - None in the search yet. The ECO reads the SDC again after the
+       balance, so hold repair counts from the moved mean, and sign-off's
+       port skew check judges every build. Listed as an open weakness.
+     - sign-off ``clocks`` port skew on the trial build: 44.0 ps at SS
+       (record build 45.2 ps), the mean 0.3 ps later
+   * - 36
+     - The half-ps rule compared each choice with the best found so far,
+       so a lane could end 0.4 ps worse than its best, depending on the
+       order of the search.
+     - minor
+     - The search takes the best of all choices first and keeps the built
+       one only if that best gains less than 0.5 ps.
+     - the ECO log of the trial build (``balance trims``)
+   * - 37
+     - The offsets were measured with SLVT taps. An LVT tap drives the
+       tile's pin with a slower edge (16.4 against 15.3 ps at 8 fF, 33.4
+       against 29.9 ps at 25 fF), which the tile's root takes 0.3 to 1.0 ps
+       longer at SS, and the ECO does not see it.
+     - minor
+     - None. The error is within the lane-to-lane spread of the offsets,
+       and flat timing measures each build against 10 ps.
+     - ``make flat-timing`` on the trial build: at most 5.1 ps at SS and
+       6.6 ps at FF
+   * - 38
+     - A trim that changed only its Vt kept its wires but was not held in
+       place while legalization made room for a larger trim nearby, so it
+       could move away from its wires and leave the root's clock net open.
+     - minor
+     - A cell that changes only its Vt is held in place during
+       legalization.
+     - sign-off ``routing`` and ``lvs`` on the release 1.2 build

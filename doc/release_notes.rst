@@ -57,6 +57,10 @@ changes so far:
   BUFx4, the registers that capture the ring inputs take 5 ps more hold
   margin in repair, and the top's hold ECO repairs slew on the extracted
   wires first. The balance allowance for ``clk`` is 20.3 ps.
+* The top's hold ECO sizes each lane's balance trims and its tile tap's Vt
+  again on the extracted wires, against SS and FF together, and reads the
+  SDC again before it repairs hold. The tile's views give the internal
+  latency at FF as well as at SS.
 * ``RECORD=1 make signoff`` records the requirement-8 configurations too.
 * The top's sign-off configurations name the tile's main run as the
   ``cdr_lane`` macro's report, so the top counts each tile at that run's

@@ -647,6 +647,79 @@ which the ADC registers' late tree fails their window), ``check-views``,
 ``manifest-bad`` and ``mutant-survivors``, each with its faulty inputs. ``physical-figures`` failed
 on the tile's utilization alone, as listed.
 
+Clock balance on the extracted wires
+====================================
+
+The balance of the top's registers to the tile's is made in the clock tree
+stage, root by root, at SS on placement estimates. The list of trims left
+single roots up to 9.5 ps from their target there (``6_cts.log`` of the
+record build)::
+
+    balance clk: 77 buffers; tile minus registers in ps: 0/lane 0.7, 0/north 0.6, 0/gate 2.1, ...
+      2/lane -1.4, 2/north 9.5, 2/gate -4.6, ... 4/lane 0.5, 4/north 7.7, 4/gate -5.8, ...
+
+Routed, the lanes spread from -0.7 to -10.2 ps at SS and from -1.1 to
++8.0 ps at FF. The corners differ by 6.2 to 10.2 ps in each lane, so no
+single SS target holds every lane inside 10 ps at both corners. The hold ECO
+now sizes the trims again on the extracted wires. For each lane it tries
+every size of the trim list on the lane's lane, north and gate trims
+together and both Vt of the tile's tap, and keeps the choice with the
+smallest larger difference of the two corners (``flow/scripts/balance_trims.tcl``).
+The tile's views now write the internal latency at FF as well. Flat timing
+read the tile's registers later than the tile pin's arrival plus the views'
+internal latency by 3.4 to 4.2 ps at SS and 0.9 to 1.6 ps at FF for ``clk``
+(3.2 to 5.1 and 1.5 to 3.1 ps for ``ring_clk``) on the record build, and the
+means of those are added to the tile's side.
+
+Both trials ran the top's stages from the hold ECO on, by the stage
+scripts, on the record build's detailed-route database, with the record
+build's tile. In the first (``0f8c5cd``) hold repair still counted the port
+budgets from the register nearest the mean before the balance, and added
+105 delay cells in the ECO against 50, most at the ADC inputs. The second
+(``3dae40f``) reads the SDC again after the balance and added 64. Its ECO
+log::
+
+    balance trims clk, tile minus top registers in ps at slow/fast, as built: 0 -1.1/7.8, 1 -4.4/2.5, 2 -8.9/0.1, 3 -4.0/4.0, 4 -10.2/-1.1, 5 -5.0/5.3, 6 -8.4/-0.0, 7 -3.1/3.0
+    balance trims clk, chosen: 0 -4.0/6.2, 1 -3.0/3.0, 2 -2.1/2.0, 3 -3.1/3.1, 4 -1.9/1.8, 5 -5.0/5.3, 6 -1.8/1.8, 7 -3.1/3.0
+    balance trims ring_clk, chosen: 0 -0.1/0.1, 1 -0.1/0.2, 2 0.8/-0.5, 3 0.5/-0.4, 4 4.6/2.7, 5 0.0/0.1, 6 -0.1/0.2, 7 -0.8/-0.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record build
+     - Second trial
+   * - flat balance ``clk``, worst lane at SS and FF
+     - -10.2 ps (lane 4), +8.0 ps (lane 0)
+     - -5.1 ps (lane 5), +6.5 ps (lane 0)
+   * - flat balance ``ring_clk``, worst lane
+     - +5.6 ps
+     - +3.9 ps
+   * - flat setup, hold at SS and FF
+     - +3.4, +10.8, +5.0 ps
+     - +3.4, +10.4, +5.5 ps
+   * - sign-off setup at SS, hold at FF
+     - +187.9 ps, +5.0 ps
+     - +187.9 ps, +4.6 ps (an ADC input of lane 5)
+   * - port skew at SS
+     - 45.2 ps
+     - 44.0 ps (limit 47.05 ps)
+   * - hold delay cells in the routed database (ADC inputs)
+     - 325 (141)
+     - 339 (149)
+   * - macro power at SS
+     - 133.8 mW
+     - 133.8 mW
+
+The first trial also ran every sign-off check at the top. All passed but
+those that read the synthesized netlist, which the trial folder did not
+hold (``size``, ``equiv``, the synthesized-netlist run of ``gatesim`` and
+the record's ``synth_cells``), and every recorded figure lay within 2% of
+``runs/signoff.csv``. The second ran ``placement``, ``slack``, ``clocks``,
+``routing``, ``power`` and ``lvs``, which passed. The search does not bound
+the shift of the mean over all the top's registers, which sets the port
+skew of the ADC registers (design review, row 35).
+
 Not done
 ========
 

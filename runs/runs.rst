@@ -423,3 +423,23 @@ without taps, fill and decap.
      - 0
      - 4,013
      - ``release_1_2.rst``
+   * - balance trims sized in the hold ECO, first trial, on the record build's routed database
+     - ``alkaid_cdr``
+     - GDS, sign-off without ``--record``
+     - +181.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,597 (380 hold cells)
+     - ``release_1_2.rst``
+   * - balance trims, second trial: SDC read again after the balance
+     - ``alkaid_cdr``
+     - GDS, sign-off ``placement``, ``slack``, ``clocks``, ``routing``, ``power``, ``lvs``
+     - +187.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 1,593 (339 hold cells)
+     - ``release_1_2.rst``
