@@ -406,8 +406,9 @@ second trial build.
      - The specification's Size table still plans release 1.1's macro
        (316,327 placed cells).
      - minor
-     - The table gains the release 1.2 counts once the release is built.
-     - release 1.2 record
+     - The section gives the release 1.2 counts beside the planned sizes.
+     - the release 1.2 run: 35,984 and 36,332 tile cells, 10,638 top
+       cells, 301,294 placed in the macro
 
 Release 1.2 review of the clock balance
 =======================================
@@ -442,7 +443,7 @@ average the same registers in the same way.
      - None in the search yet. The ECO reads the SDC again after the
        balance, so hold repair counts from the moved mean, and sign-off's
        port skew check judges every build. Listed as an open weakness.
-     - sign-off ``clocks`` port skew on the trial build: 44.0 ps at SS
+     - sign-off ``clocks`` port skew in the release 1.2 run: 44.0 ps at SS
        (record build 45.2 ps), the mean 0.3 ps later
    * - 36
      - The half-ps rule compared each choice with the best found so far,
@@ -451,7 +452,7 @@ average the same registers in the same way.
      - minor
      - The search takes the best of all choices first and keeps the built
        one only if that best gains less than 0.5 ps.
-     - the ECO log of the trial build (``balance trims``)
+     - the ECO log of the release 1.2 run (``balance trims``)
    * - 37
      - The offsets were measured with SLVT taps. An LVT tap drives the
        tile's pin with a slower edge (16.4 against 15.3 ps at 8 fF, 33.4
@@ -460,8 +461,8 @@ average the same registers in the same way.
      - minor
      - None. The error is within the lane-to-lane spread of the offsets,
        and flat timing measures each build against 10 ps.
-     - ``make flat-timing`` on the trial build: at most 5.1 ps at SS and
-       6.6 ps at FF
+     - ``make flat-timing`` in the release 1.2 run: at most 5.1 ps at SS
+       and 6.5 ps at FF
    * - 38
      - A trim that changed only its Vt kept its wires but was not held in
        place while legalization made room for a larger trim nearby, so it
@@ -469,4 +470,5 @@ average the same registers in the same way.
      - minor
      - A cell that changes only its Vt is held in place during
        legalization.
-     - sign-off ``routing`` and ``lvs`` on the release 1.2 build
+     - sign-off ``routing`` and ``lvs`` in the release 1.2 run: 0 of
+       11,823 nets open, no short

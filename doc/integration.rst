@@ -120,8 +120,8 @@ are balanced to the registers inside the tile. The
 specification, section Clocks, gives the structure and its budget.
 
 The mean clock arrival at the macro's registers is the insertion delay that
-the SoC balances against. The figures below come from the release 1.1 run
-(commit ``33d0d4c``) and are measured by sign-off with the
+the SoC balances against. The figures below come from the release 1.2 run
+(commit ``3dae40f``) and are measured by sign-off with the
 SDC's driver on the clock pin (``BUFx4_ASAP7_75t_R``). The Liberty views give
 each clock pin its least and largest clock-tree path from the pin, without
 the driver.
@@ -134,19 +134,19 @@ the driver.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 433.5 ps
-     - 344.6 ps
-     - 295.9 ps
+     - 371.6 ps
+     - 289.6 ps
+     - 244.8 ps
    * - ``ring_clk``, mean arrival at the registers
-     - 378.9 ps
-     - 303.3 ps
-     - 262.5 ps
+     - 325.8 ps
+     - 254.3 ps
+     - 215.8 ps
 
 The largest arrival through the hierarchy, timed flat at SS with the late
-derate, is 552.4 ps for ``clk`` (at a capture register of lane 0) and
-423.6 ps for ``ring_clk``, within the specification's 595 ps. The smallest
-is 357.5 ps for ``clk`` and 333.2 ps for ``ring_clk``, and the clock slew at
-TT is at most 47.6 ps.
+derate, is 512.1 ps for ``clk`` (at a capture register of lane 5) and
+364.4 ps for ``ring_clk``, within the specification's 595 ps. The smallest
+is 233.6 ps for ``clk``, at an SRAM's clock pin (an estimate), and 286.5 ps
+for ``ring_clk``, and the clock slew at TT is at most 41.8 ps.
 
 Port timing
 ===========
@@ -155,7 +155,8 @@ Every port budget counts from the mean clock arrival at the macro's
 registers, not from the clock pin. The SDC refers each delay to the register
 nearest that mean, and sign-off holds every register on a port path within
 5% of the period (47.05 ps) of it, so the whole budget below belongs to the
-SoC. The port registers lie within 20.8 ps of the mean at SS.
+SoC. The port registers lie within 44.0 ps of the mean at SS, the ADC
+input registers being clocked ahead of the others.
 
 .. list-table::
    :header-rows: 1
@@ -383,15 +384,15 @@ the top, with each SRAM taken as 3 mW. Sign-off measures power at SS
    * - Figure
      - Value
    * - macro power at SS, sustained workload in all eight lanes
-     - 166.1 mW (estimate)
+     - 133.8 mW (estimate), 156.9 mW at TT
    * - current per rail
-     - 264 mA, about 2.6 mA a pad (estimate)
+     - 212 mA, about 2.1 mA a pad (estimate)
    * - tile power at SS, sustained workload
-     - 17.15 mW, 0.41 mW of it leakage
+     - 13.14 mW, 0.25 mW of it leakage, 15.92 mW at TT
    * - static drop in the tile
-     - 0.23% (1.48 mV), limit 1%
+     - 0.20% (1.26 mV) on ``VDD``, 0.18% (1.13 mV) on ``VSS``, limit 1%
    * - static drop at the top
-     - 1.90% (11.9 mV) on ``VSS``, 1.88% (11.8 mV) on ``VDD``, limit 2%
+     - 1.45% (9.16 mV) on ``VSS``, 1.44% (9.09 mV) on ``VDD``, limit 2%
 
 Each tile counts with its own run's power and each SRAM with the 2.99 mW
 that its Liberty gives at SS on the workload, which is the requirements'
@@ -401,9 +402,10 @@ both rail currents are estimates.
 Known misses
 ============
 
-Both levels pass sign-off in their main configurations (release 1.1 run),
-and the project's own checks pass. The customer's requirement 8 is not
-met.
+Both levels pass sign-off in their main configurations (release 1.2 run),
+and the project's own checks pass but one: the tile's utilization is 48.2%
+in the outline held since RTL freeze, against the specification's 58%. The
+customer's requirement 8 is not met.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +416,9 @@ met.
    * - error-free lock from +1,000 ppm with jitter, gate level
      - locks at word 1,024, then 43,328 decision errors in 311,497 symbols
      - error-free within 40,000 cycles
+   * - tile utilization, routed
+     - 48.2% (4,012.7 um2 of cells and 32.8 um2 of taps over 8,393.4 um2)
+     - 58%
 
 From a zero frequency preset the loop also does not hold lock at offsets
 between about 150 and 650 ppm, for the same reason as the lock miss.

@@ -22,16 +22,17 @@ any release, because the customer's requirement 8 is not met.
 Release 1.2
 ===========
 
-Release 1.2 is in preparation and has not been built as a release. It
-recovers power and area that closure spent in release 1.1, with the
-function, the clocks and the outlines unchanged. A record build of both
-levels at ``10857cf`` gave the tile 13.14 mW and the macro 133.8 mW at SS
-(release 1.1: 17.15 and 166.1 mW), with 339 hold repair cells at the top
-(2,208), and sign-off passed every check that was run. Two of the
-project's own bars are missed on it: the tile's utilization (48.2% in the
-held outline, against 58%) and flat timing's balance of the top's
-registers to the tile's (10.2 ps in one lane at SS, against 10 ps). The
-changes so far:
+Release 1.2 is the hand-off of both levels built from commit ``3dae40f``.
+It recovers power and area that closure spent in release 1.1, with the
+function, the clocks and the outlines unchanged. One ``RELEASE=1 make
+signoff`` on a clean checkout of that commit built both levels from the
+sources, passed ``signoff run --release`` at both levels and passed every
+check of the project's own but the tile's utilization. The tile takes
+13.14 mW and the macro 133.8 mW at SS on the sustained workload (release
+1.1: 17.15 and 166.1 mW; targets 16.1 and 157.8 mW), 15.92 and 156.9 mW at
+TT, and the top holds 353 hold repair cells (2,208; target 500). The
+tile's utilization is 48.2% in the held outline, against the
+specification's 58%, and stays listed with requirement 8. The changes:
 
 * The tile may use the cells below x1 drive and the x1p5 sizes, which the
   platform bars to ease congestion. The tile routes clean with them, and a

@@ -645,7 +645,11 @@ synthesized and placed counts of release 1.1.
 From release 1.2 the tile may use the cells below x1 drive and the x1p5
 sizes, which the platform's list bars. Its synthesis then gives 35,984
 cells (3,746 um2), and the routed tile holds 36,332 cells and 4,012.7 um2,
-48.2% of the core that the outline fixed at RTL freeze.
+48.2% of the core that the outline fixed at RTL freeze. With the top's hold
+repair cut from 2,208 to 353 delay cells, the routed top holds 10,638
+cells, and the macro 8 x 36,332 + 10,638 = 301,294 placed cells (release
+1.2 run). The planned sizes above stay those of release 1.1, which the
+release 1.2 counts lie below.
 
 Floorplan
 =========
@@ -833,9 +837,9 @@ synchronizers, ring ports) join the lane nearest to them.
 
 Each root's registers are balanced to the tile's registers: the tile's
 clock pin latency plus the tile's internal latency, the mean arrival at the
-tile's registers at SS, which the tile's views give (163.3 ps for ``clk``,
-131.5 ps for ``ring_clk``), plus an allowance (20.3 ps for ``clk``, 7.1 ps
-for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root while
+tile's registers at SS, which the tile's views give (161.1 ps for ``clk``,
+128.2 ps for ``ring_clk`` in release 1.2), plus an allowance (20.3 ps for
+``clk``, 7.1 ps for ``ring_clk``). BUFx4 buffers go ahead of the earlier side's root while
 the difference exceeds one of them, about 35 ps, and one last buffer, chosen
 from a list of sizes and Vt, leaves the smallest difference. ``ring_clk`` is
 balanced the same way, lane by lane.

@@ -704,9 +704,9 @@ log::
    * - port skew at SS
      - 45.2 ps
      - 44.0 ps (limit 47.05 ps)
-   * - hold delay cells in the routed database (ADC inputs)
-     - 325 (141)
-     - 339 (149)
+   * - hold delay cells inserted by repair (ADC inputs)
+     - 339 (141)
+     - 353 (149)
    * - macro power at SS
      - 133.8 mW
      - 133.8 mW
@@ -720,29 +720,121 @@ the record's ``synth_cells``), and every recorded figure lay within 2% of
 the shift of the mean over all the top's registers, which sets the port
 skew of the ADC registers (design review, row 35).
 
+Release build
+=============
+
+``RELEASE=1 make signoff`` ran as one command on a fresh clone of
+``3dae40f`` with an empty build folder, in 2 h 54 min on 4 threads (8 in
+detailed routing and the hold ECO). It built both levels to GDS and the
+hand-off views, ran sign-off with the release bars on both main
+configurations and without them on the requirement-8 configurations, and
+ran every check of the project's own. It ended with one failed step,
+``physical_figures``, on the tile's utilization alone (48.2%, listed)::
+
+    SIGNOFF PASS cdr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alkaid_cdr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN cdr_lane_lock (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; ...
+    SIGNOFF OPEN alkaid_cdr_lock (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; ...
+    FAIL utilization cdr_lane     48.2% (4012.7 um2 of cells and 32.8 um2 of taps over a 8393.4 um2 core), required 58%, met within 56% to 60%
+    physical_figures: FAILED, see build/signoff_logs/physical_figures.log
+    1 steps failed
+
+Every other step passed: ``four_state``, ``loop_latency``, ``scan_shift``,
+``flat_timing``, ``check_views``, ``manifest_bad`` and ``mutant_survivors``
+with their faulty inputs, and ``physical_figures_bad``. The requirement-8
+configurations are open only on their listed rows.
+
+Two earlier starts were stopped. The first, on ``51e5a9a``, had passed
+``signoff run --release cdr_lane`` (``record`` 20 of 20) and reproduced the
+record build's flat timing to the tenth of a ps, lane 4's 10.2 ps miss
+included, when the balance of the hold ECO was ready. The second, on
+``0f8c5cd``, was stopped in the tile's routing for the second read of the
+SDC. The top's figures of this run lie within the record's 2%, so the
+record was not written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``33d0d4c``)
+     - Release 1.2 (``3dae40f``)
+   * - tile power at SS, sustained workload (target 16.1 mW)
+     - 17.15 mW
+     - 13.14 mW (-23.4%)
+   * - macro power at SS (target 157.8 mW)
+     - 166.1 mW
+     - 133.8 mW (-19.4%; SRAMs 23.9 mW from their typical view, an estimate)
+   * - power at TT (``make power-report``), tile and macro
+     - 20.63 mW, 194.8 mW
+     - 15.92 mW, 156.9 mW
+   * - top hold delay cells (target 500)
+     - 2,208
+     - 353 (219 at the clock tree, 70 at global route, 64 in the ECO): ADC
+       inputs 149, scan links 124, tile to capture and packer 33, ring 33,
+       SRAM 0, other 14, beside 384 HB4xp67 ADC port buffers
+   * - cells: tile synthesized and placed, top routed, macro placed
+     - 38,298, 37,986, 12,439, 316,327
+     - 35,984, 36,332, 10,638, 301,294
+   * - tile setup at SS, hold at FF
+     - +10.0 ps, +7.8 ps
+     - +3.4 ps, +6.3 ps
+   * - top setup at SS, hold at FF
+     - +190.7 ps, +7.6 ps
+     - +187.9 ps, +4.6 ps (an ADC input of lane 5)
+   * - flat timing: setup, hold at SS and FF
+     - +10.0, +28.9, +7.4 ps
+     - +3.4, +10.4, +5.5 ps
+   * - flat balance, ``clk`` and ``ring_clk``, worst lane
+     - 8.8 ps, 2.3 ps
+     - 6.5 ps, 3.9 ps
+   * - clock insertion through the hierarchy, ``clk`` and ``ring_clk``
+     - 552.4, 423.6 ps
+     - 512.1, 364.4 ps
+   * - port skew at SS, clock slew at TT (tile, top)
+     - 20.8 ps; 35.5, 47.6 ps
+     - 44.0 ps (an ADC register of lane 7, limit 47.05 ps); 31.7, 41.8 ps
+   * - static drop, tile and top (VDD, VSS)
+     - 0.23%; 1.88%, 1.90%
+     - 0.20%, 0.18%; 1.44%, 1.45%
+   * - SLVT share, tile, top, macro
+     - 1.2%, 0.7%, 1.1%
+     - 1.1%, 0.9%, 1.1%
+   * - tile utilization (specification 58%)
+     - 57.9%
+     - 48.2% (miss, listed)
+
+``runs/alkaid_cdr_routed.png``, the README's picture, is the routed top of
+this run, drawn by ``flow/scripts/top_image.tcl`` on its database.
+
+The function is unchanged: the throughput figures (7.992 symbols per cycle
+in the tile, 135.88 Gb/s for the macro), coverage (100% of lines and
+branches at both levels) and the mutant bars (tile 30 of 30 and 19 of 20,
+top 29 of 30 and 20 of 20, with the survivors of release 1.1) are those of
+release 1.1. The release 1.1 power figure at TT is the power report's on
+the release 1.1 build.
+
 Not done
 ========
 
-* Release 1.2 has not been built as a release. The record build above is
-  recorded in ``runs/signoff.csv``, but no ``RELEASE=1 make signoff`` has
-  run from a clean checkout. The top of the record build was not made by
-  one ``make`` from an empty folder: its stages from the clock tree on ran
-  by the same stage scripts on the clock trunk database of the build
-  before.
-* ``make flat-timing`` misses its ``clk`` balance at SS in lane 4 by
-  0.2 ps (listed). Port skew passes with 1.9 ps to spare.
 * The tile's utilization stays at 48.2% in the held outline (listed).
+  Restoring 58% needs a smaller tile and die, which the held outline rules
+  out.
 * Margins fell where closure had spent them: the top's hold at FF is
-  +5.0 ps in sign-off and flat timing (release 1.1: +7.6 and +7.4 ps), and
-  the tile's setup is +3.4 ps (+10.0 ps). The tile's setup was below the
-  Vt recovery stage's 10 ps floor before that stage, so the stage held the
-  worst slack where it stood.
+  +4.6 ps in sign-off and +5.5 ps in flat timing (release 1.1: +7.6 and
+  +7.4 ps), and the tile's setup is +3.4 ps (+10.0 ps). The tile's setup was
+  below the Vt recovery stage's 10 ps floor before that stage, so the stage
+  held the worst slack where it stood.
+* The hold ECO's balance does not bound the shift of the mean arrival over
+  the top's registers, which sets the ADC registers' port skew (44.0 ps
+  against 47.05 ps; design review, row 35). The offsets of the tile's side
+  come from one build, and an LVT tap's slower edge is not in them (row 37).
 * ``make power-report``'s hold study stopped in the resizer's
   ``remove_buffers`` on the top's global-route database, so the top's hold
   classes were read only from routed databases. The hold classes of the
   trial builds of the third attempt were counted on their routed
   databases by walking each delay cell to its source and sink, outside the
-  repository; those of the record build come from ``make power-report``.
+  repository; those of the record and release builds come from ``make
+  power-report``.
 * ``make mutant-survivors`` does not repeat the exhaustive model of the
   compressor tree and the 20 million random cycles of release 1.1's
   analysis; its induction proof covers every input of ``farrow_slot``.

@@ -431,7 +431,7 @@ without taps, fill and decap.
      - +5.1
      - 0
      - 0
-     - 1,597 (380 hold cells)
+     - 1,597 (394 hold cells inserted)
      - ``release_1_2.rst``
    * - balance trims, second trial: SDC read again after the balance
      - ``alkaid_cdr``
@@ -441,5 +441,25 @@ without taps, fill and decap.
      - +4.6
      - 0
      - 0
-     - 1,593 (339 hold cells)
+     - 1,593 (353 hold cells inserted)
+     - ``release_1_2.rst``
+   * - release 1.2, ``RELEASE=1 make signoff`` on a clean checkout of ``3dae40f``
+     - ``cdr_lane``
+     - GDS, sign-off with ``--release``
+     - +3.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,013 (36,332 cells)
+     - ``release_1_2.rst``
+   * - release 1.2, same run
+     - ``alkaid_cdr``
+     - GDS, sign-off with ``--release``
+     - +187.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 1,593 (10,638 cells, 353 hold cells)
      - ``release_1_2.rst``

@@ -14,63 +14,62 @@ ring on its own 100 MHz clock.
 ![routed top](runs/alkaid_cdr_routed.png)
 
 The design is **not signed off**, because requirement 8 of the customer's
-requirements is not met and cannot be met by this architecture. Every
-other target is met. For release 1.1, one `RELEASE=1 make signoff` on a
-clean checkout of `33d0d4c`, with an empty build folder, built both levels
-to GDS and the hand-off views and gave SIGNOFF PASS with the release bars at
-both levels, `cdr_lane` (28 checks) and `alkaid_cdr` (30 checks). Every own
-check of the project passed in the same run (`runs/release_1_1.rst`). The requirement-8
-runs stand in the configurations `cdr_lane_lock` and `alkaid_cdr_lock`,
-which stay open on their listed rows. Every open item is listed below with
-its figure and cause.
+requirements is not met and cannot be met by this architecture, and the
+tile's utilization in the held outline falls short of the specification's
+58%. Every other target is met. For release 1.2, one `RELEASE=1 make
+signoff` on a clean checkout of `3dae40f`, with an empty build folder,
+built both levels to GDS and the hand-off views and gave SIGNOFF PASS with
+the release bars at both levels, `cdr_lane` (28 checks) and `alkaid_cdr`
+(30 checks). Every own check of the project passed in the same run but
+`physical-figures`, on the tile's utilization (`runs/release_1_2.rst`,
+section Release build). The requirement-8 runs stand in the configurations
+`cdr_lane_lock` and `alkaid_cdr_lock`, which stay open on their listed
+rows. Every open item is listed below with its figure and cause.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
 README and in the specification (section RTL freeze). None of the runs since
 called for an RTL change. Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-**Release 1.2 in preparation.** The tile now uses the cells below x1 drive,
-which the platform bars, and the top's clock and hold repair were reworked
-at the causes of its 2,208 hold delay cells: the ADC registers have a clock
-root of their own ahead of the tile, the SRAMs are clocked ahead of their
-drivers, the two clock trunks are spaced apart, and hold repair keeps extra
-margin only where the tile's views or the port budgets need it. A record
-build of both levels at `10857cf` (`runs/release_1_2.rst`, section Record
-build) gave the tile 13.14 mW against 17.15 mW and the macro 133.8 mW
-against 166.1 mW at SS, with 339 hold repair cells at the top against
-2,208 (target 500). Sign-off passed every check at both levels (the top's
-`drc` in a run of its own), and its figures are recorded in
-`runs/signoff.csv`. `make flat-timing` missed its balance of the top's
-registers to the tile's by 0.2 ps in one lane, and the tile's utilization
-stays at 48.2% in the held outline. Release 1.2 has not been built as a
-release yet, so the table below is release 1.1's.
+**Release 1.2** recovers power and area that closure spent in release 1.1,
+with the function, the clocks and the outlines unchanged. The tile uses the
+cells below x1 drive, which the platform bars, and the top's clock and hold
+repair were reworked at the causes of its 2,208 hold delay cells: the ADC
+registers have a clock root of their own ahead of the tile, the SRAMs are
+clocked ahead of their drivers, the two clock trunks are spaced apart, hold
+repair keeps extra margin only where the tile's views or the port budgets
+need it, and the hold ECO sizes the balance trims again on the extracted
+wires. The tile falls from 17.15 to 13.14 mW and the macro from 166.1 to
+133.8 mW at SS, with 353 hold repair cells at the top.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (`runs/release_1_1.rst`): one
-`RELEASE=1 make signoff` that built both levels from a clean checkout of
-commit `33d0d4c` and ran sign-off and the project's own checks. The first
-release 1.1 build, at `aa337e1`, gave the same databases and figures. Timing is
-extracted, setup at SS and hold at FF, with 5% derates and the specification's
-uncertainty. The SRAM has a typical view only, so every figure through it is
-an estimate.
+Figures come from the release 1.2 run (`runs/release_1_2.rst`, section
+Release build): one `RELEASE=1 make signoff` that built both levels from a
+clean checkout of commit `3dae40f` and ran sign-off and the project's own
+checks. Power at TT comes from `make power-report` on the same databases.
+Timing is extracted, setup at SS and hold at FF, with 5% derates and the
+specification's uncertainty. The SRAM has a typical view only, so every
+figure through it is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS | tile +10.0 ps; top +190.7 ps | `signoff run --release`, both levels |
-| hold | 8 ps uncertainty, SS and FF | tile +7.8 ps; top +7.6 ps (at an SRAM input, estimate) | as above |
-| flat timing, both loops single-cycle | met at SS | met in all eight lanes (decision +605.85 ps, integrator +156.08 ps, phase +62.89 ps); flat setup +10.0 ps, hold +28.9 ps (SS) and +7.4 ps (FF) | `make flat-timing` |
-| clock insertion through the hierarchy | at most 595 ps | `clk` 552.4 ps, `ring_clk` 423.6 ps | `make flat-timing` |
-| top registers balanced to the tile's (project's own limit) | within 10 ps | at most 8.8 ps for `clk` (lane 7, SS) and 2.3 ps for `ring_clk` | `make flat-timing` |
-| port skew at the top | within 47.05 ps of the mean | 20.8 ps, 0 of 523 registers over | `signoff run --release alkaid_cdr` |
-| clock slew | 60 ps at TT | tile 35.5 ps, top 47.6 ps | `signoff run --release`, both levels |
-| SLVT share, routed | at most 28% | tile 1.2%, top 0.7%, macro 1.1% | `make physical-figures` |
-| tile utilization | 58% | 57.9% routed | `signoff run`, `make physical-figures` |
+| core clock, setup | 941 ps at SS | tile +3.4 ps; top +187.9 ps | `signoff run --release`, both levels |
+| hold | 8 ps uncertainty, SS and FF | tile +6.3 ps; top +4.6 ps (an ADC input of lane 5) | as above |
+| flat timing, both loops single-cycle | met at SS | met in all eight lanes (decision +654.5 ps, integrator +198.2 ps, phase +85.2 ps); flat setup +3.4 ps, hold +10.4 ps (SS) and +5.5 ps (FF) | `make flat-timing` |
+| clock insertion through the hierarchy | at most 595 ps | `clk` 512.1 ps, `ring_clk` 364.4 ps | `make flat-timing` |
+| top registers balanced to the tile's (project's own limit) | within 10 ps | at most 6.5 ps for `clk` (lane 0, FF) and 3.9 ps for `ring_clk`; ADC registers 16.4 to 36.5 ps ahead, window -10 to 45 ps | `make flat-timing` |
+| port skew at the top | within 47.05 ps of the mean | 44.0 ps (an ADC register of lane 7), 0 of 522 registers over | `signoff run --release alkaid_cdr` |
+| clock slew | 60 ps at TT | tile 31.7 ps, top 41.8 ps | `signoff run --release`, both levels |
+| SLVT share, routed | at most 28% | tile 1.1%, top 0.9%, macro 1.1% | `make physical-figures` |
+| tile utilization | 58% | 48.2% routed (**miss**) | `make physical-figures` |
 | outline | 7:1, tiles in one row, channels at most 10 um | 994.896 x 142.02 um (141,295 um2, 7.005:1), channels 9.936 um | `make physical-figures` |
-| static IR drop | 1% tile, 2% top | tile 0.23%; top 1.88% on VDD, 1.90% on VSS (sustained workload, 166.1 mW for the macro with each SRAM at its Liberty's 2.99 mW: an estimate) | `signoff run --only power,ir` on the release 1.1 build |
-| tile cells | 38,300 planned (the requirements' estimate of 26,000, corrected at first synthesis), 52,000 ceiling | 38,298 synthesized, 37,986 placed | `signoff run cdr_lane` |
-| top cells | 12,400 placed planned (the requirements' estimate of 10,000), 20,000 ceiling | 8,793 synthesized, 12,439 routed (2,208 hold delay cells) | `signoff run alkaid_cdr` |
-| macro cells, placed | 316,000 planned (the requirements' estimate of 218,000) | 316,327 (8 x 37,986 + 12,439) | both levels' routed databases |
+| power at SS, sustained workload | tile at most 16.1 mW, macro at most 157.8 mW (release 1.2 targets) | tile 13.14 mW, macro 133.8 mW (15.92 and 156.9 mW at TT); each SRAM at its Liberty's 2.99 mW, an estimate | `signoff run --release`, `make power-report` |
+| static IR drop | 1% tile, 2% top | tile 0.20% on VDD, 0.18% on VSS; top 1.44% on VDD, 1.45% on VSS (estimate, through the SRAMs) | `signoff run --release`, both levels |
+| top hold delay cells | at most 500 (release 1.2 target) | 353 (ADC inputs 149, scan links 124, tile to capture and packer 33, ring 33, other 14), beside 384 HB4xp67 ADC port buffers | `make power-report` |
+| tile cells | 38,300 planned (the requirements' estimate of 26,000, corrected at first synthesis), 52,000 ceiling | 35,984 synthesized, 36,332 placed | `signoff run cdr_lane` |
+| top cells | 12,400 placed planned (the requirements' estimate of 10,000), 20,000 ceiling | 10,638 routed | `make physical-figures` |
+| macro cells, placed | 316,000 planned (the requirements' estimate of 218,000) | 301,294 (8 x 36,332 + 10,638) | `make physical-figures` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
 | lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` sustained run |
 | macro throughput | 135.8 Gb/s | 135.88 Gb/s | `alkaid_cdr` sustained run |
@@ -101,12 +100,14 @@ an estimate.
   freeze and is held for the SoC, against the specification's 58% and the
   56% to 60% that `make physical-figures` checks. Restoring 58% needs a
   smaller tile and die.
-- **Balance across the tile's edge.** On the release 1.2 record build,
-  `make flat-timing` finds lane 4's top registers 10.2 ps after its tile's
-  at SS, against the project's own 10 ps. The balance is made at SS on
-  placement estimates, and the two corners now sit 8.7 ps apart, which
-  leaves the trims about 1 ps on either side. Choosing the trims against
-  both corners would remove that term.
+- **Port skew of the ADC registers.** The ADC registers are clocked 35 ps
+  ahead of the tile, and the earliest sits 44.0 ps from the mean arrival
+  against the 47.05 ps limit. The hold ECO's balance moves the other
+  registers of each lane without bounding the shift of that mean, so a
+  build whose lanes all moved later by about 3 ps would fail port skew
+  (design review, row 35). Sign-off judges each build.
+- **Margins.** Closure spent margin that release 1.1 had: the tile's setup
+  is +3.4 ps (release 1.1: +10.0 ps) and the top's hold +4.6 ps (+7.6 ps).
 - **Lock range.** From a zero preset the loop does not hold lock between
   about 150 and 650 ppm, for the same reason; the top's workload run shows
   lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
