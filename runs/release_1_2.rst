@@ -744,6 +744,9 @@ Every other step passed: ``four_state``, ``loop_latency``, ``scan_shift``,
 with their faulty inputs, and ``physical_figures_bad``. The requirement-8
 configurations are open only on their listed rows.
 
+CI (``.ci/run`` with an empty home folder) on a fresh clone of ``498db60``,
+which holds the release's flow, passed its 10 steps in 932 s.
+
 Two earlier starts were stopped. The first, on ``51e5a9a``, had passed
 ``signoff run --release cdr_lane`` (``record`` 20 of 20) and reproduced the
 record build's flat timing to the tenth of a ps, lane 4's 10.2 ps miss
