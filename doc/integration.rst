@@ -219,7 +219,8 @@ Resets and start-up
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each is asserted asynchronously and released through a two-stage
 synchronizer in the top and in every tile, so the SoC may release it at any
-time. The clocks must run during a reset.
+time. The first frame that the ring takes after ``ring_rst_n`` rises depends
+on when it rises (see Configuration ring). The clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +277,11 @@ node, and a second macro, passes a taken frame unchanged, so the master
 reads the result on ``ring_out_*`` of the last macro of the chain. A frame
 that comes back with ``taken = 0`` addressed no node. After ``ring_rst_n``
 rises, the first frame that the nodes take is the one present at the third
-rising edge of ``ring_clk``. The register maps are in the specification,
-sections Tile registers and Capture registers.
+rising edge of ``ring_clk`` when the rise is launched by a ``ring_clk`` edge
+and reaches the top's synchronizer within 5 ns of it, the bound in the
+constraints. A master that releases ``ring_rst_n`` at any other time sends
+its first frame at the fourth edge. The register maps are in the
+specification, sections Tile registers and Capture registers.
 
 Capture SRAMs
 =============
@@ -291,6 +295,8 @@ follows:
 
 #. Write ``CAP_CTRL`` with ``ARM = 1`` and the source in ``SOURCE``.
 #. Poll ``CAP_STATUS`` until ``PENDING = 0`` and ``DONE = 1``.
+   ``CORE_RESET = 1`` instead means that a core reset has stopped the
+   capture or refused the arm. Send the arm again once it reads 0.
 #. For each address, write ``CAP_ADDR``, poll until ``PENDING = 0`` and
    ``READY = 1``, then read ``CAP_DATA0`` to ``CAP_DATA3``.
 

@@ -147,8 +147,10 @@ Each lane's packer appends the ``sym_count`` symbols of every tile output word
 to a queue of at most 7 leftover symbols, oldest first. When the queue holds 8
 or more, the oldest 8 leave as one 16-bit word with ``pcs_valid`` set, the
 oldest symbol on ``pcs_data[16k+1:16k]``. In any other cycle ``pcs_valid`` and
-``pcs_data`` are 0. A core reset empties the queue and
-clears ``pcs_valid``.
+``pcs_data`` are 0. The queue, ``pcs_data`` and ``pcs_valid`` are registered
+at the same edge, so the 8 symbols leave at the edge at which the tile output
+word that brings the queue to 8 or more is appended. A core reset empties the
+queue and clears ``pcs_valid``.
 
 Lanes are independent. Each lane's ``pcs_valid`` follows its own symbol
 count, so the lanes' words are not aligned with each other.
@@ -194,7 +196,8 @@ free.
    * - read of a tile's ``STATUS`` in any frame after a write to registers 0
        to 7
      - ``COPY_BUSY = 1`` until the core has loaded a copy that holds the write
-       and its acknowledge has returned
+       and its acknowledge has returned. When no other transfer is owed or in
+       progress, it reads 0 within 10 ring cycles of the write
    * - frame inside a level when its ``ring_rst_n`` falls
      - lost; the node's output frame is 0 from the first ring edge after the
        fall

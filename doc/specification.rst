@@ -169,8 +169,8 @@ When the lane is active:
      - if ``v2 = 0``: ``p``; else if ``d``: ``p + 7f + prop_v - 2**20``; else
        ``max(p + 8f + prop_v, -2**20)``
    * - ``held``
-     - if ``v2 = 0``: ``held``; else ``1`` when the ``max`` above chose
-       ``-2**20`` (and ``d = 0``), else ``0``
+     - if ``v2 = 0``: ``held``; else ``1`` when ``p + 8f + prop_v < -2**20``
+       (and ``d = 0``), else ``0``
    * - ``freq``
      - if ``ve = 0``: ``freq``; else if ``held = 1`` and ``inc < 0``:
        ``freq``; else ``min(max(freq + inc, FREQ_MIN), FREQ_MAX)``
@@ -211,8 +211,9 @@ FFE
 ---
 
 The FFE has ``FFE_TAPS`` taps (2 to 4): tap 0 is the pre-cursor, tap 1 the main
-cursor, taps 2 and 3 post-cursors. Over the stream of valid symbols ``y``
-(compacted, in order across words),
+cursor, taps 2 and 3 post-cursors. The macro's tiles are built with
+``FFE_TAPS`` = 3. Over the stream of valid symbols ``y`` (compacted, in order
+across words),
 
 ``z_k = sat(round(t0 * y_(k+1) + t1 * y_k + t2 * y_(k-1) + t3 * y_(k-2), 4), 9)``
 
@@ -367,7 +368,10 @@ ignored; the frame is marked taken in both cases. While a node's ring domain
 is in reset every field of its output frame is 0, so the frame is invalid, and
 input frames are discarded. The
 first frame that a node accepts after ``ring_rst_n`` rises is the one present
-at the third rising edge of ``ring_clk`` after the rise.
+at the third rising edge of ``ring_clk`` after the rise when the rise is
+launched by ``ring_clk`` and reaches the node's synchronizer within 5 ns, the
+bound in each level's constraints, and otherwise the one at the third or
+fourth.
 
 The top chains its nodes as follows, so the node at hop count ``2k`` is lane
 ``k``'s capture node and the node at ``2k+1`` is tile ``k``:
@@ -445,8 +449,11 @@ through a transfer register that is loaded in the ring domain at the start of
 each transfer and held until the acknowledge returns. The transfer register
 has no reset. A transfer is owed after every write to registers 0 to 7, after
 the ring reset ends, and whenever the core reports that it has not been loaded
-since its last reset. An owed transfer starts when the previous one has
-finished.
+since its last reset. An owed transfer starts at the first ``ring_clk`` edge
+at which the previous one has finished, at the earliest the edge after the one
+that made it owed. A core that is not in reset loads it at the third ``clk``
+edge after that ring edge (the fourth when the request's synchronizer resolves
+late).
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +535,7 @@ loaded only when the command is accepted. ``CAP_DATA0`` to ``CAP_DATA3`` read
      - the capture's last write, a core reset
    * - ``DONE``
      - the capture's last write
-     - an accepted arm, a core reset
+     - an accepted arm, as seen through a synchronizer; a core reset
    * - ``READY``
      - the end of an accepted read, in the ring cycle in which ``PENDING``
        falls
@@ -543,10 +550,14 @@ loaded only when the command is accepted. ``CAP_DATA0`` to ``CAP_DATA3`` read
      - a command dropped because one was pending
      - a write to ``CAP_STATUS``, a ring reset
 
+``PENDING`` falls within 10 ring cycles of an accepted command, or, for a
+read that waits behind a capture, within 10 ring cycles of that capture's
+last write.
+
 ``BUSY`` and ``DONE`` pass through separate synchronizers, so for one ring
 cycle around the start or end of a capture a status read can show both 0 or
 both 1. After an arm, ``BUSY`` or ``DONE`` is already 1 when ``PENDING``
-falls.
+falls, unless a core reset has stopped the capture (``CORE_RESET`` = 1).
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +569,9 @@ falls.
    * - command while ``CORE_RESET`` is 1, or core reset while a command is
        pending
      - refused: ``REFUSED`` is set, ``PENDING`` falls and, for a read,
-       ``READY`` stays 0
+       ``READY`` stays 0. A pending command whose handshake ends in the ring
+       cycle in which ``CORE_RESET`` first reads 1 is not refused. Its
+       ``PENDING`` falls without ``REFUSED``, and for a read ``READY`` is set
    * - read during a capture
      - served after the capture's last write; ``PENDING`` stays 1 until then
    * - arm during a capture
