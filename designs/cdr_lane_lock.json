@@ -35,7 +35,11 @@
       "+test=lock",
       "+test=workload",
       "+test=jitter0",
-      "+test=relock"
+      "+test=relock",
+      "+test=sustained +case=slip_10ppm",
+      "+test=sustained +case=slip_0ppm",
+      "+test=sustained +case=slip_720ppm",
+      "+test=sustained +case=slip_relock"
     ]
   },
   "spec": "doc/specification.rst",

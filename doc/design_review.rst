@@ -205,19 +205,24 @@ Found during design
        +100.1 ps at SS over all paths).
      - routed timing of the top by sign-off
    * - 19
-     - From a zero frequency preset the loop does not hold lock at offsets
-       between about 150 and 650 ppm: on the model no seed locks within
-       6,000 words, the integrator walks up to 1,465 ppm and the lanes slip
-       symbols. One seed in three fails at 750 ppm, and at 0 ppm with the
-       sample phase near 0.5. A preset equal to the true offset does not help.
+     - From a zero frequency preset a lane loses symbols at most offsets. In
+       model runs of 14,000 words over 16 sample phases and three seeds,
+       without jitter, it does so at 0 ppm for sample phases 0.31 to 0.75 UI,
+       at every phase from +10 to +300 ppm and at some phases up to
+       +800 ppm; with 0.2 UIpp of jitter at 2 MHz at nearly every phase up to
+       +650 ppm and at some up to +950 ppm. The integrator runs towards
+       ``FREQ_MAX`` (+1,465 ppm). A preset equal to the offset does not help,
+       and a lane that relocks after dead input behaves as from a zero preset.
      - serious
-     - None with the RTL frozen. It shares the cause of requirement 8 (the
-       detector sees wrong decisions away from a sample point). The sustained
-       workloads run at 720 to 1,000 ppm, where the loop holds, and the
-       top's ``workload`` run shows the slips at 143 to 571 ppm. Listed.
-     - ``alkaid_cdr_lock:workload`` (lanes 1 to 4 slip 5, 7, 13 and 17
-       symbols); the case generator, which fails if a lane of the sustained
-       case locks after word 1,024
+     - None found. It shares the cause of requirement 8: where the cubic
+       interpolator closes the eye, the detector works on wrong decisions
+       and its sum is biased. Four loop changes and two configurations were
+       tried on the model (``model/loop_trials.py``), and each still loses
+       symbols in some of the cases. The sustained workloads run at +720 to
+       +1,000 ppm, at sample phases where every lane holds. Listed.
+     - ``cdr_lane_lock``: ``slip_10ppm``, ``slip_0ppm``, ``slip_720ppm`` and
+       ``slip_relock``, which fail; ``alkaid_cdr_lock:workload`` (lanes 1 to
+       4 slip 5, 7, 13 and 17 symbols); ``acquire.py range`` on the model
 
 Clock plan review
 =================

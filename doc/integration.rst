@@ -411,7 +411,8 @@ Known misses
 Both levels pass sign-off in their main configurations (release 1.2 run),
 and the project's own checks pass but one: the tile's utilization is 48.2%
 in the outline held since RTL freeze, against the specification's 58%. The
-customer's requirement 8 is not met.
+customer's requirement 8 is not met, and from a zero frequency preset a lane
+loses symbols at most offsets between 0 and +1,000 ppm.
 
 .. list-table::
    :header-rows: 1
@@ -422,12 +423,29 @@ customer's requirement 8 is not met.
    * - error-free lock from +1,000 ppm with jitter, gate level
      - locks at word 1,024, then 43,328 decision errors in 311,497 symbols
      - error-free within 40,000 cycles
+   * - every symbol delivered from a zero frequency preset, model runs of
+       14,000 words, 16 sample phases, three seeds, no jitter
+     - symbols lost at 0 ppm for sample phases 0.31 to 0.75 UI, at every
+       phase from +10 to +300 ppm, in 21 of 32 runs at +350 ppm falling to
+       2 of 48 at +500 ppm, and in 1 or 2 runs at each of +550, +700, +720
+       and +800 ppm
+     - 0 to +1,000 ppm, any sample phase
+   * - as above, with 0.2 UIpp of jitter at 2 MHz
+     - symbols lost at 0 ppm for sample phases 0.25 to 0.81 UI, at nearly
+       every phase from +10 to +650 ppm, in 36 of 48 runs at +700 ppm
+       falling to 2 of 48 at +950 ppm, and in none at +1,000 ppm
+     - as above
    * - tile utilization, routed
      - 48.2% (4,012.7 um2 of cells and 32.8 um2 of taps over 8,393.4 um2)
      - 58%
 
-From a zero frequency preset the loop also does not hold lock at offsets
-between about 150 and 650 ppm, for the same reason as the lock miss.
+A lane that loses symbols carries its integrator well above the offset,
+often to ``FREQ_MAX`` (+1,465 ppm), and drops samples that the offset does
+not call for. A lane that relocks after dead input behaves as from a zero
+preset, so at 0 ppm it loses symbols for sample phases 0.31 to 0.69 UI. A
+``FREQ`` preset equal to the offset does not avoid it (+10, +100 and +300
+ppm tried), because the integrator leaves the preset while the slot fraction
+stays where the eye is closed.
 
 The lock miss (the customer's requirements, item 8) rests on the sampling
 scheme. With one free-running sample per symbol, the cubic interpolator keeps

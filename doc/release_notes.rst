@@ -17,7 +17,9 @@ signoff`` on a clean checkout of that commit rebuilds it. The top's locked
 limits changed after release 1.1 (each SRAM's power counted once), so
 sign-off of an earlier release's checkout fails its lock check on that
 file, while the flow builds the same views. The design is not signed off in
-any release, because the customer's requirement 8 is not met.
+any release, because the customer's requirement 8 is not met and, from a
+zero frequency preset, lanes lose symbols at most offsets between 0 and
++1,000 ppm.
 
 Release 1.2
 ===========
@@ -194,8 +196,10 @@ Open items
   ``cdr_lane_lock`` and ``alkaid_cdr_lock``, and fail there on the RTL and
   on both netlists, while their outputs equal the reference model's bit for
   bit.
-* **Lock range.** From a zero frequency preset the loop does not hold lock
-  between about 150 and 650 ppm, for the same reason.
+* **Lock range.** From a zero frequency preset a lane loses symbols at most
+  offsets, for the same reason: without jitter at 0 ppm for sample phases
+  0.31 to 0.75 UI, at every phase from +10 to +300 ppm and at some phases up
+  to +800 ppm. The RTL of every release so far has the same loop.
 * **Tile size.** 38,298 cells against the planned 26,000.
 * **Mutant survivors.** One drawn mutant survives at each level, and both
   bars pass (tile 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20). At the

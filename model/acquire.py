@@ -113,6 +113,39 @@ def run_phases(args):
         print(f"{start:12.3f}  {lock}  {row[1]:12d}  {row[3]:9.1f}")
 
 
+def slip_run(job):
+    config, link, words = job
+    adc, levels, first, times = generate(link, words)
+    trace = run_case(config, adc)
+    result = find_lock(trace, levels, first, times)
+    half = words // 2
+    delivered = sum(w.count for w in trace[half:]) / (words - half)
+    return result.locked_from <= half, delivered, trace[-1].freq / 2**28 * 1e6
+
+
+def run_range(args):
+    starts = [k / args.steps for k in range(args.steps)]
+    jitter = dict(sj_uipp=args.sj, sj_hz=args.sj_hz) if args.sj else {}
+    config = dataclasses.replace(BASE, freq_preset=args.preset)
+    dead = dict(dead_words=args.dead_words, dead_noise=0.0)
+    jobs = [(config, Link(seed=args.seed, ppm=ppm, start=start, **jitter, **dead), args.words + args.dead_words)
+            for ppm in args.ppm for start in starts]
+    with Pool(args.jobs) as pool:
+        rows = iter(pool.map(slip_run, jobs))
+
+    # a lane holds lock when no symbol is slipped in the second half of the run
+    print(f"seed {args.seed}, {args.words} words after {args.dead_words} zero words, FREQ {args.preset}, "
+          f"SJ {args.sj} UIpp; x: symbols lost in the second half")
+    print("    ppm  phase " + "".join(f"{start:6.3f}" for start in starts))
+    for ppm in args.ppm:
+        cells = [next(rows) for _ in starts]
+        marks = "".join(f"{'' if held else 'x':>6s}" for held, _, _ in cells)
+        worst = min(rate for _, rate, _ in cells)
+        freq = max(abs(f - ppm) for _, _, f in cells)
+        print(f"{ppm:7.0f}        {marks}   lowest rate {worst:.5f} of {8 / (1 + ppm * 1e-6):.5f}, "
+              f"integrator up to {freq:.0f} ppm off")
+
+
 def gain_pair(text):
     kp, ki = (int(v) for v in text.split(","))
     return kp, ki
@@ -150,6 +183,20 @@ def main():
     phases.add_argument("--seed", type=int, default=70)
     phases.add_argument("--words", type=int, default=12000)
     phases.set_defaults(run=run_phases)
+
+    offsets = commands.add_parser("range", help="symbol slips against frequency offset and sample phase")
+    offsets.add_argument("--ppm", nargs="+", type=float,
+                         default=[0, 10, 30, 100, 200, 300, 400, 500, 600, 650, 700, 720, 750, 780, 800, 850,
+                                  900, 950, 1000])
+    offsets.add_argument("--steps", type=int, default=16)
+    offsets.add_argument("--seed", type=int, default=1)
+    offsets.add_argument("--words", type=int, default=14000)
+    offsets.add_argument("--sj", type=float, default=0.0, help="UI peak-to-peak")
+    offsets.add_argument("--sj-hz", type=float, default=2e6)
+    offsets.add_argument("--preset", type=int, default=0, help="FREQ register")
+    offsets.add_argument("--dead-words", type=int, default=0, help="zero words ahead of the signal")
+    offsets.add_argument("--jobs", type=int, default=4)
+    offsets.set_defaults(run=run_range)
 
     args = parser.parse_args()
     args.run(args)

@@ -60,6 +60,11 @@ def lane_cases():
         Case("workload", BASE, Link(seed=2, ppm=1000.0, start=0.74, **SJ), 12000),
         Case("relock", dataclasses.replace(BASE, freq_preset=-512), Link(seed=16, ppm=500.0, start=0.6, dead_words=400), 12000,
              deterministic=False),
+        Case("slip_10ppm", BASE, Link(seed=1, ppm=10.0, start=0.6), 14000),
+        Case("slip_0ppm", BASE, Link(seed=1, start=0.5), 14000),
+        Case("slip_720ppm", BASE, Link(seed=8, ppm=720.0, start=0.96), 8000),
+        Case("slip_relock", dataclasses.replace(BASE, freq_preset=-2048),
+             Link(seed=3, start=0.5, dead_words=600, dead_noise=0.0), 14600, deterministic=False),
     ]
 
 
@@ -71,8 +76,8 @@ def top_lanes():
     return lanes
 
 
-# Offsets at which the loop holds lock from a zero preset. Below about 650 ppm it
-# does not, and the top's workload case shows those lanes slipping.
+# Every lane holds lock from a zero preset by word 1,024 at its own offset, seed
+# and sample phase. Other phases of the same offsets can lose symbols.
 def top_sustained_lanes():
     lanes = []
     for k in range(8):

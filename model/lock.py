@@ -10,6 +10,7 @@ CLEAN_WORDS = 512
 @dataclass
 class LockResult:
     lock_word: int
+    locked_from: int
     symbols_after: int
     errors_after: int
     offset: int
@@ -76,5 +77,5 @@ def find_lock(trace, levels, first, sample_times, search=48, block=256):
         if clean_run >= CLEAN_WORDS:
             lock_word = w
     after = word_of_symbol >= lock_word
-    return LockResult(lock_word, int(np.count_nonzero(after)), int(np.count_nonzero(errors & after)),
+    return LockResult(lock_word, locked_from, int(np.count_nonzero(after)), int(np.count_nonzero(errors & after)),
                       offset, word_of_symbol, errors)

@@ -76,19 +76,134 @@ requirements and the architecture.
 Lock range
 ==========
 
-Building the sustained workload for the top showed a second weakness of the
-same cause. From a zero frequency preset the loop does not hold lock between
-about 150 and 650 ppm: on the model no seed locked within 6,000 words, the
-integrator walked up to 1,465 ppm and the lanes slipped symbols. One seed in
-three failed at 750 ppm, and at 0 ppm with the sample phase near 0.5. A
-preset equal to the true offset did not help. Away from a sample point the
-detector works on wrong decisions, and at these offsets the fraction stays
-there long enough to pull the integrator away.
+The ADC runs up to +1,000 ppm above the symbol rate, so a lane must deliver
+every symbol at every offset from 0 to +1,000 ppm and every sample phase.
+From a zero frequency preset it does not. Four cases, each one tile with
+the model's configuration, show it (``tests/cases/slip_*``, run by the tile
+bench's sustained test in the configuration ``cdr_lane_lock``):
 
-The top's ``workload`` run (configuration ``alkaid_cdr_lock``) shows it on
-the RTL: lanes 1 to 4, at 143 to 571 ppm, slip 5, 7, 13 and 17 symbols. The
-sustained workloads, which measure throughput and give power its activity,
-therefore run at 720 to 1,000 ppm, where the loop holds, and the case
-generator fails if a lane of the top's sustained case locks after word
-1,024. The weakness is listed in the design review table and in the
-README's open items; nothing in the RTL was changed for it.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Integrator at the end
+     - Symbols per cycle, second half
+   * - ``slip_10ppm``
+     - +10 ppm, sample phase 0.6 UI, 14,000 words
+     - +1,465 ppm
+     - 7.9867 of 7.9999
+   * - ``slip_0ppm``
+     - 0 ppm, sample phase 0.5 UI, 14,000 words
+     - +1,464 ppm
+     - 7.9876 of 8
+   * - ``slip_720ppm``
+     - +720 ppm, seed 8, sample phase 0.96 UI, 8,000 words
+     - +1,345 ppm
+     - 7.9888 of 7.9942
+   * - ``slip_relock``
+     - ``FREQ`` = -2048, 600 zero words (phase held at -1), then 0 ppm at
+       sample phase 0.5 UI, 14,000 words
+     - +1,465 ppm
+     - 7.9874 of 8
+
+The RTL gives the model's output word for word in all four, and each fails
+on the bench's first check of a sustained run:
+
+::
+
+    case slip_10ppm: 14000 words, lock at word 14000, 0 symbols after lock, 13982 tx lines
+    MISMATCH at 13513.231 ns (clk edge 14360, ring edge 1351): the case states no lock point (14000)
+    BENCH FAIL: 1 mismatches in test sustained
+
+Scans of 16 sample phases and three seeds (``acquire.py range``, model
+README, section Lock range) replace the earlier estimate of 150 to 650 ppm.
+Without jitter lanes lose symbols at 0 ppm for sample phases 0.31 to
+0.75 UI, at every phase from +10 to +300 ppm, in 21 of 32 runs at +350 ppm
+falling to 2 of 48 at +500 ppm, and in 1 or 2 runs at +550, +700, +720 and
++800 ppm. With 0.2 UIpp of jitter at 2 MHz they lose symbols at nearly every
+phase up to +650 ppm and in 36 of 48 runs at +700 ppm falling to 2 of 48 at
++950 ppm. Only +1,000 ppm held in every run. The same scan after dead input
+gives the same picture, and a preset equal to the offset lost symbols in 47
+of 48 runs.
+
+Cause
+-----
+
+The detector map (``loop_trials.py --map``) shows the detector's mean sum
+per word against the slot fraction and the timing. Near a sample point it is
+the usual S-curve, about 1,700 per UI through zero at the right timing. At
+fractions 0.312 to 0.625 it has no slope and lies between -9 and +62, and
+over every fraction and timing it averages +32. The bias comes from the
+decisions: with the eye closed 21 to 39% of them are wrong, and the DFE
+ties each decision to the one before it. A loop whose fraction stays in
+the closed range, at small offsets for thousands of words, is pushed to
+higher frequency until the integrator sits at ``FREQ_MAX`` and the phase
+accumulator drops samples that the offset does not call for.
+
+Changes tried
+-------------
+
+Each change was run on the model against the four cases with their other
+phases and seeds (``loop_trials.py``; 10 phases at +10 ppm, 4 at 0 ppm, 20
+seeds at +720 ppm, 3 relock phases). A cell counts the runs that lose
+symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - +10 ppm
+     - 0 ppm
+     - +720 ppm
+     - Relock
+   * - none (the design)
+     - 10 of 10
+     - 4 of 4
+     - 1 of 20
+     - 3 of 3
+   * - detector terms only where both slicer inputs lie 16 ``z`` LSB from
+       every threshold
+     - 10 of 10
+     - 3 of 4
+     - 0 of 20
+     - 2 of 3
+   * - detector terms only at fractions within 20/128 of a sample point
+     - 4 of 10
+     - 4 of 4
+     - 6 of 20
+     - 2 of 3
+   * - detector decisions without the DFE (the same loop as ``DFE`` = 0)
+     - 6 of 10
+     - 3 of 4
+     - 13 of 20
+     - 1 of 3
+   * - ``KI`` = 6
+     - 10 of 10
+     - 4 of 4
+     - 20 of 20
+     - 1 of 3
+   * - decisions without the DFE, open fractions only, a phase push in words
+       without a term, ``FREQ_MIN`` = 0
+     - 10 of 10
+     - 4 of 4
+     - 7 of 20
+     - 2 of 3
+
+Decisions without the DFE remove the bias (the map's averages fall to 0.1
+and 2.3), but the closed fractions then carry no timing at all (-39 to +38
+at every timing), so the phase wanders through them and the loop slips
+instead. Gating the detector to the open fractions stops the bias but also
+the tracking, because at small offsets the phase must follow the symbols
+through the closed range. No change held every case, so the RTL is unchanged
+and the fault stays open. The four cases stay in ``cdr_lane_lock`` and fail,
+listed in ``signoff/pending``. The top's sustained workloads run at +720 to
++1,000 ppm at sample phases where every lane holds, and the case generator
+fails if a lane of that case locks after word 1,024.
+
+Not done: the changes were tried on the model only, at one channel and
+configuration, and none of them was written in RTL. A timing source that
+works where the cubic interpolator closes the eye would replace the
+decision-directed Mueller-Muller detector that the customer's requirements
+fix (item 3), and was not tried. The scans use 14,000 words, so a
+lane that would slip later than that is not counted.

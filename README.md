@@ -14,9 +14,11 @@ ring on its own 100 MHz clock.
 ![routed top](runs/alkaid_cdr_routed.png)
 
 The design is **not signed off**, because requirement 8 of the customer's
-requirements is not met and cannot be met by this architecture, and the
-tile's utilization in the held outline falls short of the specification's
-58%. Every other target is met. For release 1.2, one `RELEASE=1 make
+requirements is not met and cannot be met by this architecture, because from
+a zero frequency preset a lane loses symbols at most offsets between 0 and
++1,000 ppm (Open items, Lock range), and because the tile's utilization in
+the held outline falls short of the specification's 58%. Every other target
+is met. For release 1.2, one `RELEASE=1 make
 signoff` on a clean checkout of `3dae40f`, with an empty build folder,
 built both levels to GDS and the hand-off views and gave SIGNOFF PASS with
 the release bars at both levels, `cdr_lane` (28 checks) and `alkaid_cdr`
@@ -71,6 +73,7 @@ figure through it is an estimate.
 | top cells | 12,400 placed planned (the requirements' estimate of 10,000), 20,000 ceiling | 10,638 routed | `make physical-figures` |
 | macro cells, placed | 316,000 planned (the requirements' estimate of 218,000) | 301,294 (8 x 36,332 + 10,638) | `make physical-figures` |
 | loop latency | at most 16 cycles | 15, measured on the RTL | `make loop-latency` |
+| lock range, every symbol delivered | 0 to +1,000 ppm, any sample phase | from a zero preset, without jitter, symbols lost at 0 ppm for sample phases 0.31 to 0.75 UI, at every phase from +10 to +300 ppm and at some phases up to +800 ppm (**miss**, Open items) | `cdr_lane_lock` `slip_*` runs, model |
 | lane throughput | 7.99 symbols per cycle | 7.992 (91,813 symbols in 11,488 cycles) | `cdr_lane` sustained run |
 | macro throughput | 135.8 Gb/s | 135.88 Gb/s | `alkaid_cdr` sustained run |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% at both levels; tile 30/30 and 19/20, top 29/30 and 20/20 | `signoff run`, both levels |
@@ -108,10 +111,23 @@ figure through it is an estimate.
   (design review, row 35). Sign-off judges each build.
 - **Margins.** Closure spent margin that release 1.1 had: the tile's setup
   is +3.4 ps (release 1.1: +10.0 ps) and the top's hold +4.6 ps (+7.6 ps).
-- **Lock range.** From a zero preset the loop does not hold lock between
-  about 150 and 650 ppm, for the same reason; the top's workload run shows
-  lanes 1 to 4 slipping symbols. The sustained workloads run at 720 to
-  1,000 ppm (`runs/lane_lock_study.rst`).
+- **Lock range.** From a zero frequency preset a lane loses symbols at most
+  offsets, for the same reason. While the slot fraction stays where the eye is
+  closed, the detector's sum carries a bias, and the integrator runs to
+  `FREQ_MAX` (+1,465 ppm), beyond the ADC's +1,000 ppm. In model runs of
+  14,000 words over 16 sample phases and three seeds, without jitter, lanes
+  lose symbols at 0 ppm for sample phases 0.31 to 0.75 UI, at every phase from
+  +10 to +300 ppm, in 21 of 32 runs at +350 ppm falling to 2 of 48 at +500
+  ppm, and in 1 or 2 runs at each of +550, +700, +720 and +800 ppm. With 0.2
+  UIpp of jitter at 2 MHz they lose symbols at 0 ppm for phases 0.25 to 0.81
+  UI, at nearly every phase from +10 to +650 ppm, in 36 of 48 runs at +700 ppm
+  falling to 2 of 48 at +950 ppm, and in none at +1,000 ppm. A lane that
+  relocks after dead input does the same (at 0 ppm it loses symbols for phases
+  0.31 to 0.69 UI). The four `slip_*` runs of `cdr_lane_lock` fail on it. Four
+  loop changes and two configurations were tried on the model, and none
+  removed it. The sustained workloads run at +720 to +1,000 ppm, at sample
+  phases where every lane holds (`runs/lane_lock_study.rst`, section Lock
+  range).
 - **Mutant survivors.** Sign-off's mutant bars pass with one survivor at
   each level, and neither can be caught at the ports, so no test was added.
   `make mutant-survivors` repeats both analyses in about two minutes. At the
