@@ -128,6 +128,17 @@ figure through it is an estimate.
   removed it. The sustained workloads run at +720 to +1,000 ppm, at sample
   phases where every lane holds (`runs/lane_lock_study.rst`, section Lock
   range).
+- **Capture poll after a core reset.** `CORE_RESET` reads 1 only while the
+  core reset lasts, at least 4 ring cycles. A firmware poll slower than that
+  can miss it after a reset that stopped a capture, and then reads
+  `PENDING`, `BUSY` and `DONE` at 0 for good, so the poll of the integration
+  notes (Capture SRAMs, step 2) does not end. No test covers it.
+- **Release of `ring_rst_n`.** The first frame after a ring reset is taken
+  at the third `ring_clk` edge only if the release reaches each
+  synchronizer after the edge that launched it. The constraints bound the
+  release path's maximum delay but give it no hold check, so a release
+  taken at its own launching edge, which would move the first frame to the
+  second edge, is not excluded by timing.
 - **Mutant survivors.** Sign-off's mutant bars pass with one survivor at
   each level, and neither can be caught at the ports, so no test was added.
   `make mutant-survivors` repeats both analyses in about two minutes. At the
