@@ -216,7 +216,7 @@ Found during design
      - serious
      - None found. It shares the cause of requirement 8: where the cubic
        interpolator closes the eye, the detector works on wrong decisions
-       and its sum is biased. Four loop changes and two configurations were
+       and its sum is biased. Five loop changes and two configurations were
        tried on the model (``model/loop_trials.py``), and each still loses
        symbols in some of the cases. The sustained workloads run at +720 to
        +1,000 ppm, at sample phases where every lane holds. Listed.

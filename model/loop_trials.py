@@ -21,6 +21,7 @@ class Trial:
     fraction: int = 0
     plain_decisions: bool = False
     push: int = 0
+    clean: int = 0
     freq_min: int = FREQ_MIN
 
 
@@ -32,6 +33,8 @@ TRIALS = [
     Trial("KI 6", config=dict(ki=6)),
     Trial("DFE 0", config=dict(dfe=0)),
     Trial("combined", fraction=20, plain_decisions=True, push=1000, freq_min=0),
+    Trial("clean words 16", clean=16, freq_min=0),
+    Trial("clean words 22", clean=22, freq_min=0),
 ]
 
 
@@ -50,7 +53,7 @@ class TrialLane(Lane):
         cfg = self.config
         trace = []
         ys = []
-        self.state = dict(zs=[], levels=[], energy=[], terms=[], plain=[], good=[])
+        self.state = dict(zs=[], levels=[], energy=[], terms=[], plain=[], good=[], clean=[])
 
         p = 0
         freq = self.preset
@@ -83,6 +86,9 @@ class TrialLane(Lane):
             if self.trial.push and ve and self.state["terms"][source] == 0:
                 prop = self.trial.push
             inc = (e << cfg.ki) >> 8
+            if self.trial.clean and ve and not self.state["clean"][source]:
+                prop = 0
+                inc = 0
             new_freq = freq
             if ve and not (held and inc < 0):
                 new_freq = clamp(freq + inc, self.trial.freq_min, FREQ_MAX)
@@ -106,6 +112,7 @@ class TrialLane(Lane):
                 state[key].append([])
             state["energy"].append(0)
             state["terms"].append(0)
+            state["clean"].append(False)
             return
         prev_valid = n > 0 and valid[n - 1]
         prev_y = ys[n - 1][-2:] if prev_valid else [0, 0]
@@ -121,11 +128,13 @@ class TrialLane(Lane):
         last = state["levels"][n - 1][-1] if prev_valid else 0
         decided = []
         good = []
+        margins = []
         word = trace[n]
         for k, zk in enumerate(z):
             u = zk - cfg.dfe * (2 * last - 3)
             last = decide(u, cfg.thresh)
             decided.append(last)
+            margins.append(min(abs(u + cfg.thresh), abs(u), abs(u - cfg.thresh)))
             use = True
             if trial.margin:
                 use = min(abs(u + cfg.thresh), abs(u), abs(u - cfg.thresh)) >= trial.margin
@@ -155,6 +164,7 @@ class TrialLane(Lane):
         state["good"].append(good)
         state["energy"].append(e)
         state["terms"].append(terms)
+        state["clean"].append(min(margins) >= trial.clean)
         word.e = e
         word.levels = decided
         word.z = z
@@ -173,6 +183,9 @@ def case_links():
     for start in (0.375, 0.5, 0.625):
         links.append((f"relock, phase {start:.3f}", -2048,
                       Link(seed=3, start=start, dead_words=600, dead_noise=0.0), 14600))
+    for step in range(8):
+        links.append((f"+1000 ppm, phase {step / 8:.3f}", 0,
+                      Link(seed=step + 1, ppm=1000.0, start=step / 8, sj_uipp=0.2, sj_hz=2e6), 8000))
     return links
 
 
@@ -228,7 +241,7 @@ def main():
         rows = iter(pool.map(run_one, jobs))
 
     # a case passes when no symbol is slipped in the second half of its words
-    groups = ("+10 ppm", "0 ppm", "+720 ppm", "relock")
+    groups = ("+10 ppm", "0 ppm", "+720 ppm", "relock", "+1000 ppm")
     print(f"{'trial':24s}" + "".join(f"{group:>12s}" for group in groups) + "   integrator at the end, ppm")
     for trial in TRIALS:
         results = [(label, *next(rows)) for label, _, _, _ in links]

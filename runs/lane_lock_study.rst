@@ -146,8 +146,8 @@ Changes tried
 
 Each change was run on the model against the four cases with their other
 phases and seeds (``loop_trials.py``; 10 phases at +10 ppm, 4 at 0 ppm, 20
-seeds at +720 ppm, 3 relock phases). A cell counts the runs that lose
-symbols:
+seeds at +720 ppm, 3 relock phases), and on 8 phases of +1,000 ppm with
+0.2 UIpp at 2 MHz. A cell counts the runs that lose symbols:
 
 .. list-table::
    :header-rows: 1
@@ -157,45 +157,69 @@ symbols:
      - 0 ppm
      - +720 ppm
      - Relock
+     - +1,000 ppm
    * - none (the design)
      - 10 of 10
      - 4 of 4
      - 1 of 20
      - 3 of 3
+     - 0 of 8
    * - detector terms only where both slicer inputs lie 16 ``z`` LSB from
        every threshold
      - 10 of 10
      - 3 of 4
      - 0 of 20
      - 2 of 3
+     - 1 of 8
    * - detector terms only at fractions within 20/128 of a sample point
      - 4 of 10
      - 4 of 4
      - 6 of 20
      - 2 of 3
+     - 2 of 8
    * - detector decisions without the DFE (the same loop as ``DFE`` = 0)
      - 6 of 10
      - 3 of 4
      - 13 of 20
      - 1 of 3
+     - 7 of 8
    * - ``KI`` = 6
      - 10 of 10
      - 4 of 4
      - 20 of 20
      - 1 of 3
+     - 8 of 8
    * - decisions without the DFE, open fractions only, a phase push in words
        without a term, ``FREQ_MIN`` = 0
      - 10 of 10
      - 4 of 4
      - 7 of 20
      - 2 of 3
+     - 1 of 8
+   * - loop updates only from words whose every slicer input lies 16
+       ``z`` LSB from every threshold, ``FREQ_MIN`` = 0
+     - 1 of 10
+     - 3 of 4
+     - 20 of 20
+     - 3 of 3
+     - 8 of 8
+   * - as above, 22 ``z`` LSB
+     - 1 of 10
+     - 0 of 4
+     - 20 of 20
+     - 2 of 3
+     - 8 of 8
 
 Decisions without the DFE remove the bias (the map's averages fall to 0.1
 and 2.3), but the closed fractions then carry no timing at all (-39 to +38
 at every timing), so the phase wanders through them and the loop slips
 instead. Gating the detector to the open fractions stops the bias but also
 the tracking, because at small offsets the phase must follow the symbols
-through the closed range. No change held every case, so the RTL is unchanged
+through the closed range. Updating the loop only from words whose every
+slicer input is clear of the thresholds holds the small offsets (at 22
+``z`` LSB, 1 of 17 runs at 0 and +10 ppm), but with the frequency far off
+such words are rare, and the loop no longer acquires +720 or +1,000 ppm
+(every run loses symbols). No change held every case, so the RTL is unchanged
 and the fault stays open. The four cases stay in ``cdr_lane_lock`` and fail,
 listed in ``signoff/pending``. The top's sustained workloads run at +720 to
 +1,000 ppm at sample phases where every lane holds, and the case generator
