@@ -185,12 +185,13 @@ therefore rise again as soon as the detector sees a signal, and the lane
 then acquires as from a zero preset, without a reset. It holds lock only
 where a lane from a zero preset does. While the slot fraction stays where
 the eye is closed, the detector's sum is biased and the integrator runs
-towards ``FREQ_MAX``, so the lane loses symbols. On the model, without
-jitter, this happens at 0 ppm for sample phases 0.31 to 0.75 UI (0.31 to
-0.69 UI after dead input), at every phase from +10 to +300 ppm, at some
-phases from +350 to +800 ppm, and at none from +850 to +1,000 ppm. With
-0.2 UIpp of jitter at 2 MHz it happens at nearly every phase up to +650 ppm
-and at some phases up to +950 ppm.
+towards ``FREQ_MAX``, so the lane loses symbols. In model runs of 14,000
+words over 16 sample phases and three seeds, without jitter, this happens at
+0 ppm for sample phases 0.31 to 0.75 UI (0.31 to 0.69 UI after dead input),
+at every phase from +10 to +300 ppm, at some phases from +350 to +800 ppm,
+and in no run from +850 to +1,000 ppm. With 0.2 UIpp of jitter at 2 MHz it
+happens at nearly every phase up to +650 ppm and at some phases up to
++950 ppm.
 
 Interpolator
 ------------
