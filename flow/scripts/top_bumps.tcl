@@ -1,7 +1,7 @@
 # Writes the bump feed points of the grid in STAGE_INPUT as the [power]
-# sources of signoff/alkaid_cdr.toml, after checking that each point lies on
-# an M9 strap of its own net, to bump_sources.toml in the build folder. Run
-# on the database of the grid stage or later.
+# sources of signoff/alkaid_cdr.common.toml, after checking that each point
+# lies on an M9 strap of its own net, to bump_sources.toml in the build
+# folder. Run on the database of the grid stage or later.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set block [ord::get_db_block]
