@@ -1003,8 +1003,11 @@ RTL freeze
 
 The RTL is frozen. The first pass of both levels to GDS and sign-off called
 for no RTL change: its misses lie in the top's clock trees and hold repair,
-and in requirement 8, which the sampling scheme sets. Later RTL changes need
-a reason from a report, a review finding or a failing test.
+and in requirement 8, which the sampling scheme sets. The lock-range runs
+call for a change of the loop (section Loop update), but none of the
+changes tried on the model removes their losses, so the RTL stays as it is.
+Later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 The power and area recovery of release 1.2 found no register group to gate:
 the datapath registers change on 20 to 48% of cycles of the sustained

@@ -32,8 +32,10 @@ includes too, so only its bench runs and power workload differ. Every open
 item is listed below with its figure and cause.
 
 **RTL freeze.** The RTL is frozen from the commit that declares it in this
-README and in the specification (section RTL freeze). None of the runs since
-called for an RTL change. Later RTL changes need a reason from a report, a
+README and in the specification (section RTL freeze). It has not changed
+since. The lock-range runs call for a change of the loop, but none of the
+changes tried on the model removes the fault (Open items, Lock range). Later
+RTL changes need a reason from a report, a
 review finding or a failing test.
 
 **Release 1.2** recovers power and area that closure spent in release 1.1,
