@@ -35,8 +35,7 @@ item is listed below with its figure and cause.
 README and in the specification (section RTL freeze). It has not changed
 since. The lock-range runs call for a change of the loop, but none of the
 changes tried on the model removes the fault (Open items, Lock range). Later
-RTL changes need a reason from a report, a
-review finding or a failing test.
+RTL changes need a reason from a report, a review finding or a failing test.
 
 **Release 1.2** recovers power and area that closure spent in release 1.1,
 with the function, the clocks and the outlines unchanged. The tile uses the
