@@ -221,7 +221,11 @@ slicer input is clear of the thresholds holds the small offsets (at 22
 such words are rare, and the loop no longer acquires +720 or +1,000 ppm
 (every run loses symbols). No change held every case, so the RTL is unchanged
 and the fault stays open. The four cases stay in ``cdr_lane_lock`` and fail,
-listed in ``signoff/pending``. The top's sustained workloads run at +720 to
+listed in ``signoff/pending``. In ``make signoff`` at ``fae96e5``
+``cdr_lane_lock`` stayed open on its listed rows, and its gatesim ran the
+four runs on the synthesized and the final netlist from three random starts
+and all ones: each failed only on its missing lock point, as on the RTL.
+The top's sustained workloads run at +720 to
 +1,000 ppm at sample phases where every lane holds, and the case generator
 fails if a lane of that case locks after word 1,024.
 

@@ -841,3 +841,59 @@ Not done
 * ``make mutant-survivors`` does not repeat the exhaustive model of the
   compressor tree and the 20 million random cycles of release 1.1's
   analysis; its induction proof covers every input of ``farrow_slot``.
+
+Rebuild on a replaced machine
+=============================
+
+The build machine was replaced after the release, so its build folder was
+empty. ``make views`` rebuilt both levels from commit ``96aeace`` (the
+release's flow and RTL, with later documents) in 1 h 48 min, and ``make
+signoff`` then ran on that build at commit ``fae96e5``, which changes only
+documents, cases and sign-off configurations. The main configurations passed
+as in the release, with slightly different figures:
+
+::
+
+    SIGNOFF PASS cdr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alkaid_cdr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN cdr_lane_lock (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build
+     - Rebuild
+   * - tile setup, hold (sign-off)
+     - +3.4 ps, +6.3 ps
+     - +3.6 ps, +6.0 ps
+   * - tile power at SS, cell area
+     - 13.14 mW, 4,012.7 um2
+     - 13.14 mW, 4,012.7 um2
+   * - top setup, hold (sign-off)
+     - +187.9 ps, +4.6 ps
+     - +189.5 ps, +4.8 ps
+   * - top cells, power at SS
+     - 10,638, 133.8 mW
+     - 10,613, 133.8 mW
+   * - port skew at SS, top clock slew at TT
+     - 44.0 ps, 41.8 ps
+     - 41.2 ps, 45.1 ps
+   * - flat timing: setup, hold at FF, ``clk`` insertion, ``clk`` balance
+     - +3.4 ps, +5.5 ps, 512.1 ps, 6.5 ps
+     - +3.6 ps, +4.9 ps, 507.8 ps, 6.9 ps
+   * - SLVT share: tile, top, macro
+     - 1.1%, 0.9%, 1.1%
+     - 1.2%, 0.9%, 1.2%
+
+The synthesized tile netlist has the same 35,984 cells, and the record check
+passed at both levels, so every difference lies within its 2%. A second
+build of the tile from a fresh clone on the same machine gave the same
+placement DEF, the same clock tree, routing and hold ECO logs, the same
+database after the hold ECO byte for byte and the same final netlist. The
+flow therefore repeats on one machine, and the difference from the release
+build arises between machines, in a stage that was not found. The top was
+not built twice.
+The README, the integration notes and the specification keep the release
+build's figures, which this run does not replace.
+

@@ -463,3 +463,23 @@ without taps, fill and decap.
      - 0
      - 1,593 (10,638 cells, 353 hold cells)
      - ``release_1_2.rst``
+   * - rebuild of the release's sources on a replaced machine, ``make views`` and ``make signoff`` at ``fae96e5``
+     - ``cdr_lane``
+     - GDS, sign-off
+     - +3.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,013 (36,332 cells)
+     - ``release_1_2.rst``
+   * - same run
+     - ``alkaid_cdr``
+     - GDS, sign-off
+     - +189.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,591 (10,613 cells)
+     - ``release_1_2.rst``

@@ -143,6 +143,13 @@ figure through it is an estimate.
   release path's maximum delay but give it no hold check, so a release
   taken at its own launching edge, which would move the first frame to the
   second edge, is not excluded by timing.
+- **Rebuilds on another machine.** A rebuild of the release's sources on a
+  replaced machine passed sign-off at both levels with figures that differ
+  slightly from the release build's (tile setup +3.6 ps against +3.4 ps,
+  top hold +4.8 ps against +4.6 ps, port skew 41.2 ps against 44.0 ps).
+  Two builds of the tile on one machine gave the same final netlist. The
+  stage where machines part was not found (`runs/release_1_2.rst`, section Rebuild on a
+  replaced machine).
 - **Mutant survivors.** Sign-off's mutant bars pass with one survivor at
   each level, and neither can be caught at the ports, so no test was added.
   `make mutant-survivors` repeats both analyses in about two minutes. At the
