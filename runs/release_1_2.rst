@@ -857,6 +857,13 @@ as in the release, with slightly different figures:
     SIGNOFF PASS cdr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS alkaid_cdr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF OPEN cdr_lane_lock (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; ...
+    SIGNOFF OPEN alkaid_cdr_lock (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; ...
+    physical_figures: FAILED, see build/signoff_logs/physical_figures.log
+    1 steps failed
+
+Every other step of the project's own passed, and the requirement-8
+configurations are open only on their listed rows, ``alkaid_cdr_lock`` now
+with the main configuration's bump points and inserted ports.
 
 .. list-table::
    :header-rows: 1
