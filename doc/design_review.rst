@@ -217,8 +217,9 @@ Found during design
      - None found. It shares the cause of requirement 8: where the cubic
        interpolator closes the eye, the detector works on wrong decisions
        and its sum is biased. Five loop changes and two configurations were
-       tried on the model (``model/loop_trials.py``), and each still loses
-       symbols in some of the cases. The sustained workloads run at +720 to
+       tried on the model (``model/loop_trials.py``), and then loops gated by
+       the slicer's eye quality (``model/gated_trials.py``). Each still loses
+       symbols in some of the cases or scans. The sustained workloads run at +720 to
        +1,000 ppm, at sample phases where every lane holds. Listed.
      - ``cdr_lane_lock``: ``slip_10ppm``, ``slip_0ppm``, ``slip_720ppm`` and
        ``slip_relock``, which fail; ``alkaid_cdr_lock:workload`` (lanes 1 to

@@ -76,6 +76,24 @@ def slot_phases(p, f):
     return offsets, fractions, drop
 
 
+def interpolate_word(samples, valid, n, offsets, fractions, count):
+    """Interpolated symbols of word n, or none for an invalid word."""
+    if not valid[n]:
+        return []
+    prev = samples[n - 1] if n > 0 and valid[n - 1] else [0] * 8
+    nxt = samples[n + 1] if valid[n + 1] else [0] * 8
+    window = prev[6:8] + samples[n] + nxt[0:2]
+    return [interpolate(window, j + offsets[j], fractions[j]) for j in range(count)]
+
+
+def phase_step(p, f, prop, drop):
+    """Word phase and held flag after a valid word."""
+    if drop:
+        return p + 7 * f + prop - PHASE_ONE, 0
+    step = p + 8 * f + prop
+    return max(step, -PHASE_ONE), int(step < -PHASE_ONE)
+
+
 def samples_of(word):
     return [signed(word >> (6 * s), 6) for s in range(8)]
 
@@ -135,14 +153,7 @@ class Lane:
             count = 7 if drop else 8
             trace.append(WordTrace(v2, p, freq, held, count if v2 else 0))
 
-            # interpolator
-            if v2:
-                prev = samples[n - 1] if n > 0 and valid[n - 1] else [0] * 8
-                nxt = samples[n + 1] if valid[n + 1] else [0] * 8
-                window = prev[6:8] + samples[n] + nxt[0:2]
-                ys.append([interpolate(window, j + offsets[j], fractions[j]) for j in range(count)])
-            else:
-                ys.append([])
+            ys.append(interpolate_word(samples, valid, n, offsets, fractions, count))
 
             # FFE, DFE and detector of the previous word, now that its successor is known
             if n > 0:
@@ -162,13 +173,7 @@ class Lane:
             if ve and not (held and inc < 0):
                 new_freq = clamp(freq + inc, FREQ_MIN, FREQ_MAX)
             if v2:
-                if drop:
-                    p = p + 7 * f + prop - PHASE_ONE
-                    held = 0
-                else:
-                    step = p + 8 * f + prop
-                    held = int(step < -PHASE_ONE)
-                    p = max(step, -PHASE_ONE)
+                p, held = phase_step(p, f, prop, drop)
             freq = new_freq
             if not -PHASE_ONE <= p < PHASE_LIMIT:
                 raise AssertionError(f"word {n}: phase {p / PHASE_ONE:.4f} is out of range")

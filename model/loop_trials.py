@@ -9,7 +9,7 @@ import eye_scan
 from channel import Link, generate
 from gen_cases import BASE
 from lane import (FREQ_MAX, FREQ_MIN, GRAY, LOOP_DELAY, PHASE_ONE, PROP_LIMIT, Lane, WordTrace, clamp, decide,
-                  interpolate, round_shift, sat, samples_of, slot_phases)
+                  interpolate_word, phase_step, round_shift, sat, samples_of, slot_phases)
 from lock import find_lock
 
 
@@ -64,13 +64,7 @@ class TrialLane(Lane):
             offsets, fractions, drop = slot_phases(p, f)
             count = 7 if drop else 8
             trace.append(WordTrace(v2, p, freq, held, count if v2 else 0))
-            if v2:
-                prev = samples[n - 1] if n > 0 and valid[n - 1] else [0] * 8
-                nxt = samples[n + 1] if valid[n + 1] else [0] * 8
-                window = prev[6:8] + samples[n] + nxt[0:2]
-                ys.append([interpolate(window, j + offsets[j], fractions[j]) for j in range(count)])
-            else:
-                ys.append([])
+            ys.append(interpolate_word(samples, valid, n, offsets, fractions, count))
             if n > 0:
                 self._detect(n - 1, valid, ys, trace)
 
@@ -93,13 +87,7 @@ class TrialLane(Lane):
             if ve and not (held and inc < 0):
                 new_freq = clamp(freq + inc, self.trial.freq_min, FREQ_MAX)
             if v2:
-                if drop:
-                    p = p + 7 * f + prop - PHASE_ONE
-                    held = 0
-                else:
-                    step = p + 8 * f + prop
-                    held = int(step < -PHASE_ONE)
-                    p = max(step, -PHASE_ONE)
+                p, held = phase_step(p, f, prop, drop)
             freq = new_freq
         return trace[:n_words]
 

@@ -229,8 +229,168 @@ The top's sustained workloads run at +720 to
 +1,000 ppm at sample phases where every lane holds, and the case generator
 fails if a lane of that case locks after word 1,024.
 
+Loops gated by eye quality
+--------------------------
+
+A second round kept the detector and asked instead when its sum can be
+trusted. ``gated_trials.py --set map`` opens the loop and counts, per word,
+the symbols whose ``z`` lies within 8 LSB of a threshold. Where the timing is
+within 0.06 UI of the symbol centre at fractions 0.875 to 0.062 the count is
+0.00 to 0.01 per word. At fractions 0.312 to 0.625, where the detector has
+no slope, it is 1.4 to 2.0 at every timing. The per-word sum itself has a
+standard deviation of 36 to 45 at the right timing near a sample point and
+118 to 179 at fractions 0.312 to 0.625. The count
+over the last eight detector words (good when at most 3) therefore tells an
+open eye from a closed one, and every loop below uses it. A gated loop keeps
+its frequency while the eye is closed and moves only on good words.
+
+``gated_trials.py`` (model README, section Lock range) runs each loop on the
+case set of the table above plus the top's eight sustained lanes, which must
+lock by word 1,024 (``--set cases``), and on a scan of seed 2 over 16 sample
+phases at 0, 10, 100, 150, 300, 500, 650, 800 and 1,000 ppm, with and without
+0.2 UIpp at 2 MHz (``--set scan``, 288 runs). A cell counts the runs that
+lose symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - +10 ppm
+     - 0 ppm
+     - +720 ppm
+     - Relock
+     - +1,000 ppm
+     - Top lanes
+     - Scan
+   * - the design
+     - 10 of 10
+     - 4 of 4
+     - 1 of 20
+     - 3 of 3
+     - 0 of 8
+     - 0 of 8
+     - 184 of 288
+   * - gated from the start, the design's gains
+     - 3 of 10
+     - 0 of 4
+     - 19 of 20
+     - 1 of 3
+     - 8 of 8
+     - 8 of 8
+     - 180 of 288
+   * - the design's loop searches until a 64-word block has at most 12
+       near-threshold symbols and a sum within 800, then gated; the search
+       ends at ``FREQ_MAX`` with the phase and the integrator at 0; the
+       frequency held while gated is an average of the integrator (1/256 of
+       the difference per good word)
+     - 0 of 10
+     - 0 of 4
+     - 1 of 20
+     - 0 of 3
+     - 0 of 8
+     - 0 of 8
+     - 113 of 288
+   * - the same search, ended when a counter that rises by 4 on a good word
+       and falls by 1 on any other reaches 1,024 and the last 64 sums add to
+       within 1,600; then ``KI`` - 2, the proportional path on the
+       open fractions (``p`` within 24/128 above or 40/128 below a sample
+       point) and the integrator on good words
+     - 1 of 10
+     - 2 of 4
+     - 1 of 20
+     - 0 of 3
+     - 0 of 8
+     - 0 of 8
+     - 39 of 288
+
+The gate stops the wind-up: gated from the start, the loop holds 0 ppm and
+most of +10 ppm, but it no longer acquires. It moves only while the eye is
+open, about 0.1 UI around the right timing, and with the frequency far off
+the timing passes that window too fast for the integrator to gain much.
+Searching with the design's loop first
+restores acquisition, and the third loop holds the whole case set but one
++720 ppm seed. The scan shows what the case set does not. Of its 113 losing
+runs 94 have jitter: 0.2 UIpp at 2 MHz moves the frequency by up to
+148 ppm, the integrator at the design's gains follows it, and a gated loop
+then coasts through the closed range at the jitter's momentary slope. The
+fourth loop loses fewer runs, 39, but at every offset up to 650 ppm some.
+
+``--set known`` separates tracking from acquisition. Each run starts in lock
+at sample phase 0 with ``FREQ`` at the offset, or at half or 1.5 times it, on
+4 seeds at 10, 30, 100, 150, 300, 500 and 1,000 ppm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop, gated from the start
+     - ``FREQ`` at the offset, no jitter
+     - at the offset, jitter
+     - half or 1.5 times, no jitter
+     - half or 1.5 times, jitter
+   * - the design's gains
+     - 0 of 28
+     - 24 of 28
+     - 8 of 56
+     - 48 of 56
+   * - ``KP`` - 2, ``KI`` - 4
+     - 0 of 28
+     - 3 of 28
+     - 38 of 56
+     - 35 of 56
+   * - as above, integrator only within 8/128 of a sample point
+     - 0 of 28
+     - 0 of 28
+     - 40 of 56
+     - 37 of 56
+   * - ``KI`` - 2, proportional path on the open fractions
+     - 0 of 28
+     - 7 of 28
+     - 9 of 56
+     - 24 of 56
+   * - ``KP`` - 2, ``KI`` - 4, proportional path on the open fractions,
+       integrator within 8/128
+     - 0 of 28
+     - 0 of 28
+     - 35 of 56
+     - 35 of 56
+   * - as above, and a frequency step where the fraction leaves the closed
+       range, of the sum times 4,800 shifted right by log2 of the words spent
+       in it
+     - 6 of 28
+     - 14 of 28
+     - 36 of 56
+     - 40 of 56
+
+A narrow loop whose integrator learns only near a sample point tracks every
+offset, with and without jitter, once its frequency is right. Its
+integrator stays off at the open range's edges, where jitter moves the
+timing in and out of the range and the integrator sees only one side of
+it. Without that limit the narrow loop loses 3 runs with jitter, at 10 and
+30 ppm, where the timing stays near an edge longest. But it does not pull in
+from half or 1.5 times the offset: the timing error at each exit from the
+closed range lies beyond the window in which the eye is open, so the gate
+stays closed until the timing comes round again, and the integrator hardly
+moves. Moving the proportional path to the open fractions widens the
+capture and lets the loop converge at ``KI`` - 2, but not at the narrow
+gains, and the wider loop follows the jitter again. A step sized by the
+time spent in the closed range made it worse, because the sum at the
+range's edge is biased (at fraction 0.688 it is +127 at -0.125 UI and +23
+at +0.125 UI, ``loop_trials.py --map``).
+
+So each part works alone: the design's loop searches, the gate stops the
+wind-up, and the narrow loop tracks. A mend needs a hand-over with the
+frequency within about a third of the offset, which the search cannot give
+while its integrator follows the jitter, and the narrow tracker cannot
+correct. The search also fails on its own: at +300 ppm without jitter, in
+4 of 16 phases of the fourth loop's scan, the integrator stays between +500
+and +720 ppm from word 2,000 to the end of the run. None of these loops was
+written in RTL, so the design, the cases and the pending rows are
+unchanged.
+
 Not done: the changes were tried on the model only, at one channel and
-configuration, and none of them was written in RTL. A timing source that
+configuration, and none of them was written in RTL. The gated loops were
+scanned on one seed and nine offsets, not on the full scans of the model
+README. A timing source that
 works where the cubic interpolator closes the eye would replace the
 decision-directed Mueller-Muller detector that the customer's requirements
 fix (item 3), and was not tried. The scans use 14,000 words, so a
