@@ -279,7 +279,7 @@ def run_sets(variants, sets, jobs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--set", choices=("cases", "scan", "known", "map"), default="cases")
+    parser.add_argument("--set", choices=("cases", "scan", "known", "tolerance", "map"), default="cases")
     parser.add_argument("--seed", type=int, default=2, help="scan seed")
     args = parser.parse_args()
 
@@ -290,6 +290,10 @@ def main():
         run_sets([design] + list(VARIANTS.values()), case_set(), args.jobs)
     elif args.set == "scan":
         run_sets([design] + list(VARIANTS.values()), scan_set(args.seed), args.jobs)
+    elif args.set == "tolerance":
+        narrow = Gated("tracking, KP - 2, KI - 4, proportional path on the open fraction, integrator within 8/128",
+                       kp_drop=2, ki_drop=4, prop_on_fraction=True, inner=8, start_tracking=True)
+        run_sets([narrow], known_offset_set((0.8, 0.9, 1.1, 1.2)), args.jobs)
     else:
         tracking = [Gated("tracking, design gains", start_tracking=True),
                     Gated("tracking, KP - 2, KI - 4", kp_drop=2, ki_drop=4, start_tracking=True),

@@ -372,7 +372,10 @@ closed range lies beyond the window in which the eye is open, so the gate
 stays closed until the timing comes round again, and the integrator hardly
 moves. Moving the proportional path to the open fractions widens the
 capture and lets the loop converge at ``KI`` - 2, but not at the narrow
-gains, and the wider loop follows the jitter again. A step sized by the
+gains, and the wider loop follows the jitter again. ``--set tolerance``
+starts that narrow loop at 0.8, 0.9, 1.1 and 1.2 times the offset: it holds
+every run up to 150 ppm, loses 4 of 32 at 300 ppm and 11 of 32 at 500 ppm,
+and at 1,000 ppm loses 26 of 32, 10% off included. A step sized by the
 time spent in the closed range made it worse, because the sum at the
 range's edge is biased (at fraction 0.688 it is +127 at -0.125 UI and +23
 at +0.125 UI, ``loop_trials.py --map``).
