@@ -129,9 +129,9 @@ figure through it is an estimate.
   relocks after dead input does the same (at 0 ppm it loses symbols for phases
   0.31 to 0.69 UI). The four `slip_*` runs of `cdr_lane_lock` fail on it. Five
   loop changes, two configurations and loops gated by the slicer's eye
-  quality were tried on the model, and none removed it. The sustained workloads run at +720 to +1,000 ppm, at sample
-  phases where every lane holds (`runs/lane_lock_study.rst`, section Lock
-  range).
+  quality were tried on the model, and none removed it. The sustained
+  workloads run at +720 to +1,000 ppm, at sample phases where every lane
+  holds (`runs/lane_lock_study.rst`, section Lock range).
 - **Capture poll after a core reset.** `CORE_RESET` reads 1 only while the
   core reset lasts, at least 4 ring cycles. A firmware poll slower than that
   can miss it after a reset that stopped a capture, and then reads
